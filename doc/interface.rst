@@ -1,0 +1,302 @@
+=====================================
+Dasyure-EQ interface
+=====================================
+
+Dasyure-EQ has three interfaces: the sample input from the receive front end, the LLR output to the channel
+decoder, and the register port to the modem controller. Samples and LLRs run on ``clk``. The register port runs on
+``clk_reg``, which is asynchronous to ``clk``. Every output is driven straight from a flop, and no input reaches an
+output without a flop between them.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - compute clock, 850 MHz
+   * - ``clk_reg``
+     - in
+     - 1
+     -
+     - register port clock, 200 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - compute reset, active low
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - async
+     - register port reset, active low
+   * - ``smp_valid``
+     - in
+     - 1
+     - clk
+     - a symbol transfer is offered
+   * - ``smp_ready``
+     - out
+     - 1
+     - clk
+     - the block takes the offered transfer
+   * - ``smp_data``
+     - in
+     - 48
+     - clk
+     - phase 0 I [11:0], Q [23:12]; phase 1 I [35:24], Q [47:36], signed
+   * - ``smp_tag``
+     - in
+     - 3
+     - clk
+     - burst tag, read on the first transfer of a burst; bit 0 selects the context
+   * - ``llr_valid``
+     - out
+     - 1
+     - clk
+     - an LLR beat is offered
+   * - ``llr_ready``
+     - in
+     - 1
+     - clk
+     - the decoder takes the beat
+   * - ``llr_data``
+     - out
+     - 96
+     - clk
+     - 16 LLRs of 6 bits, earliest symbol in [5:0]
+   * - ``llr_tag``
+     - out
+     - 3
+     - clk
+     - the tag of the burst
+   * - ``reg_req``
+     - in
+     - 1
+     - clk_reg
+     - access request (four-phase)
+   * - ``reg_we``
+     - in
+     - 1
+     - clk_reg
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 8
+     - clk_reg
+     - register index
+   * - ``reg_wdata``
+     - in
+     - 32
+     - clk_reg
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - clk_reg
+     - access done
+   * - ``reg_rdata``
+     - out
+     - 32
+     - clk_reg
+     - read data, valid while ``reg_ack`` is high after a read
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - 1 in scan shift, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 12
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 12
+     -
+     - scan chain outputs
+
+That is 258 signal pins. All of them sit on the south edge, in the order of the flow's pin order file.
+
+Sample input
+============
+
+A transfer happens in a ``clk`` cycle where ``smp_valid`` and ``smp_ready`` are both high. One transfer is one
+symbol, and a burst is 148 transfers in symbol order. ``smp_data`` and ``smp_tag`` must be stable while
+``smp_valid`` is high, and ``smp_valid`` must stay high until the transfer happens.
+
+``smp_ready`` is a flop. Inside a burst it is high. At a burst boundary the context of the next burst is not
+known until its first transfer arrives, so ``smp_ready`` is high there only while both contexts have a free
+buffer and the enable bit is set. A source must therefore expect ``smp_ready`` to drop between bursts whenever
+either context's buffers are busy. The first transfer of a burst allocates the lowest-numbered free buffer of the
+context that ``smp_tag[0]`` names, and copies the context's configuration into the burst's record.
+
+Clearing the enable bit lets the burst in progress finish, then holds ``smp_ready`` low at the next boundary.
+
+LLR output
+==========
+
+A beat moves in a ``clk`` cycle where ``llr_valid`` and ``llr_ready`` are both high. ``llr_data`` and ``llr_tag``
+hold while ``llr_valid`` is high. Each burst leaves as eight beats in data order, and bursts leave in the order
+their first transfers arrived. The decoder may hold ``llr_ready`` low for any time. The filter then stops, and the
+engine stops after it finishes the burst it is training, so no LLR is lost.
+
+A beat's LLRs follow *Dasyure-EQ specification*, section Arithmetic. A beat never mixes two bursts.
+
+Register port
+=============
+
+An access is a four-phase handshake on ``clk_reg``:
+
+1. The master sets ``reg_we``, ``reg_addr`` and ``reg_wdata``, then raises ``reg_req``. It holds all of them until
+   ``reg_ack`` rises.
+2. The block performs the access on ``clk`` and raises ``reg_ack``. After a read, ``reg_rdata`` is valid in the
+   same ``clk_reg`` cycle and holds while ``reg_ack`` is high.
+3. The master lowers ``reg_req``.
+4. The block lowers ``reg_ack``. The next request may be raised in the cycle after that.
+
+An access takes about 8 ``clk`` cycles and 6 ``clk_reg`` cycles. A write takes effect in the ``clk`` cycle in which
+it is performed, before ``reg_ack`` rises. A read returns the register as it was in the ``clk`` cycle in which it is
+performed, and that value holds until ``reg_req`` falls.
+
+Registers
+---------
+
+Addresses are register indices. Reads of unlisted addresses return 0, and writes to them or to read-only registers
+are ignored. Reset values apply after a compute reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4451_0001
+     - block identity
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] enable: the intake may start bursts
+   * - 0x02
+     - ``STATUS``
+     - RO
+     - 0
+     - [2:0], [6:4], [10:8], [14:12] state of buffers 0 to 3; [16] engine busy; [17] filter busy;
+       [18], [19] state-valid flag of contexts 0 and 1; [20] enable
+   * - 0x03
+     - ``PARAM``
+     - RO
+     - LANES, U
+     - [4:0] LANES; [15:8] U, the update budget in cycles
+   * - 0x04
+     - ``CODE0``
+     - RW
+     - 0
+     - [25:0] training code of context 0, bit q for midamble symbol q
+   * - 0x05
+     - ``CFG0``
+     - RW
+     - 0x000F_1006
+     - [3:0] m; [15:8] LLR scale; [20:16] initial P exponent PE; [24] carry
+   * - 0x06
+     - ``CODE1``
+     - RW
+     - 0
+     - as ``CODE0``, context 1
+   * - 0x07
+     - ``CFG1``
+     - RW
+     - 0x000F_1006
+     - as ``CFG0``, context 1
+   * - 0x08
+     - ``UPDATE_MAX``
+     - RO
+     - 0
+     - longest update since the compute reset, in ``clk`` cycles from the first phase A read to the last P row
+       write, both counted
+   * - 0x09
+     - ``BURST_LAST``
+     - RO
+     - 0
+     - ``clk`` cycles from the acceptance of the last burst's last sample to the acceptance of its last LLR beat
+   * - 0x0A
+     - ``BURST_COUNT``
+     - RO
+     - 0
+     - bursts whose last LLR beat was accepted since the compute reset, wrapping
+
+A write of m outside 4 to 8 stores the nearest bound, and a read returns the stored value. Unused bits read as 0.
+Buffer state codes are those of *Dasyure-EQ specification*, section Burst control.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a ``CODEc`` or ``CFGc`` write and the first transfer of a context-c burst in the same ``clk`` cycle
+     - the burst takes the old value; a source that needs the new one waits for ``reg_ack``
+   * - a ``CODEc`` or ``CFGc`` write while a burst of context c is filling, ready, training or filtering
+     - that burst keeps the value copied at its first transfer
+   * - a ``CTRL`` write clearing enable inside a burst
+     - the burst finishes; ``smp_ready`` stays low at the next boundary
+   * - a ``STATUS`` or counter read while the value changes
+     - the read returns the value of the ``clk`` cycle in which it is performed
+   * - a burst of context c and a burst of the other context
+     - trained and sent in the order their first transfers arrived
+   * - both buffers of context c busy and a context-c burst offered
+     - ``smp_ready`` stays low at the boundary until a buffer is free in both contexts
+
+Resets
+======
+
+Each reset is asynchronous at its pin and reaches the logic through a synchronizer and two further flops, so it
+acts within three edges of its clock and ends four edges after the pin rises. A pulse of at least 1 ns is always
+taken. Both clocks must run during and after a reset.
+
+Compute reset alone
+-------------------
+
+``rst_n`` resets every burst in flight, including one whose LLR beats were partly sent, the configuration
+registers (back to their reset values, enable cleared), both state-valid flags and the performance counters.
+While it acts, ``smp_ready`` and ``llr_valid`` are low. A register access that arrives while the compute reset
+acts is held pending and performed once it ends. A write performed before the reset is acknowledged as usual and
+then lost with the rest of the configuration.
+
+After the reset ends, ``smp_ready`` stays low until software has restored the configuration and set the enable
+bit, so a sample source must restart at a burst boundary. In the first ``clk`` cycle after the reset ends the block
+takes no sample and offers no LLR, and a pending register access starts.
+
+Register reset alone
+--------------------
+
+``rst_reg_n`` resets the ``clk_reg`` half of the register port and, through the handshake reset, its ``clk``
+half. ``reg_ack`` is low while it acts. An access in progress is abandoned, and a write that was already performed
+stays. The compute side and its bursts, configuration and counters are not touched. A request that is high when
+the reset ends, including in its first ``clk_reg`` cycle, is performed once and acknowledged.
+
+Integration notes
+=================
+
+- The sample source must restart at a burst boundary after a compute reset, and must not expect a partly sent
+  burst to be finished.
+- The channel decoder must drop a burst whose LLR beats stop at a compute reset. Beats of later bursts carry
+  their own tags.
+- The register master resets together with ``rst_reg_n``, or waits for ``reg_ack`` to be low before its first
+  request.
