@@ -226,18 +226,19 @@ are ignored. Reset values apply after a compute reset.
      - ``UPDATE_MAX``
      - RO
      - 0
-     - longest update since the compute reset, in ``clk`` cycles from the first phase A read to the last P row
-       write, both counted
+     - [15:0] longest update since the compute reset, in ``clk`` cycles from the first phase A read to the last
+       P row write, both counted
    * - 0x09
      - ``BURST_LAST``
      - RO
      - 0
-     - ``clk`` cycles from the acceptance of the last burst's last sample to the acceptance of its last LLR beat
+     - [23:0] ``clk`` cycles from the acceptance of the last burst's last sample to the acceptance of its last
+       LLR beat (the difference of the two cycles, modulo 2^24)
    * - 0x0A
      - ``BURST_COUNT``
      - RO
      - 0
-     - bursts whose last LLR beat was accepted since the compute reset, wrapping
+     - [31:0] bursts whose last LLR beat was accepted since the compute reset, wrapping
 
 A write of m outside 4 to 8 stores the nearest bound, and a read returns the stored value. Unused bits read as 0.
 Buffer state codes are those of *Dasyure-EQ specification*, section Burst control.

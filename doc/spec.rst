@@ -199,7 +199,7 @@ model numbers them.
    - seed table index ``k = a[14:7]``; ``seed = SEED[k]`` with
      ``SEED[k] = (floor(2^32 / (32832 + 128 k)) + 1) >> 1``, 16-bit unsigned, from 32800 to 65408;
    - one Newton step: ``t = a * seed``; ``u = 2^32 - t``; ``rm = min(rnd(seed * u, 32), 32767)``;
-   - ``re = F - 14 - n``. Then 1/v is rm 2^re with 16384 < rm <= 32767.
+   - ``re = F - 14 - n``. Then 1/v is rm 2^re with 16384 <= rm <= 32767 (16384 only for a = 65535).
 
    For the denominator, rm and re are r = 1/alpha.
 
@@ -240,6 +240,17 @@ up to 2^m/(2^m - 1) an update (about 9,500 times over 142 updates at m = 4). Ste
 element (j < i) from the old upper element M(j, i), aligned to row i. The old lower triangle is never used in
 phase C, so each update starts its asymmetry afresh from rounding, and it stays within a few LSBs of the coarser
 row. Lane j keeps M(j, i) for i > j from the phase A read of row j.
+
+Carried state at high SNR
+-------------------------
+
+With carry set and one channel held over many bursts, P can lose positive definiteness at high SNR. The model
+self-check shows it at 30 dB within 40 bursts for m = 4, 6 and 8, and at 25 dB on some channels for m = 6 and 8
+over 300 bursts. It holds at 20 dB over 300 bursts, and fresh starts hold up to 40 dB. The likely cause is the
+eigenvalue spread of the widely-linear regressor at two samples a symbol, whose noise-only directions grow in P
+until 16-bit row mantissas no longer hold the small eigenvalues. The arithmetic above is kept as it is, so model
+and RTL agree, and we list this as an open weakness. Software that sets carry should start a context fresh at
+least every 20 bursts at high SNR until the arithmetic gains a bound.
 
 End of training
 ---------------
