@@ -249,8 +249,8 @@ self-check shows it at 30 dB within 40 bursts for m = 4, 6 and 8, and at 25 dB o
 over 300 bursts. It holds at 20 dB over 300 bursts, and fresh starts hold up to 40 dB. The likely cause is the
 eigenvalue spread of the widely-linear regressor at two samples a symbol, whose noise-only directions grow in P
 until 16-bit row mantissas no longer hold the small eigenvalues. The arithmetic above is kept as it is, so model
-and RTL agree, and we list this as an open weakness. Software that sets carry should start a context fresh at
-least every 20 bursts at high SNR until the arithmetic gains a bound.
+and RTL agree, and we list this as an open weakness. Until the arithmetic gains a bound, software should
+set carry only below about 20 dB SNR, the range that the self-check covers.
 
 End of training
 ---------------
