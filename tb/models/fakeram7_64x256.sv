@@ -1,0 +1,28 @@
+// Simulation model of the P SRAM macro: a write overwrites the word, a read loads the output register.
+module fakeram7_64x256 (
+  output logic [255:0] rd_out,
+  input  logic [5:0]   addr_in,
+  input  logic         we_in,
+  input  logic [255:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [255:0] mem [64];
+
+  initial begin
+    rd_out = '0;
+    for (int i = 0; i < 64; i++)
+      mem[i] = '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      else
+        rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
