@@ -2,7 +2,7 @@
 package dasyure_pkg;
 
   // SIZING
-  localparam int LANES = 16;                    // 16 or 8
+  localparam int LANES = 8;                     // 16 or 8
   localparam int ROW_CYCLES = 16 / LANES;       // cycles to issue one P row
   localparam int U = 512 / LANES + 24;          // cycles of one RLS update
   localparam int TAPS = 16;                     // regressor length

@@ -442,7 +442,9 @@ module filter (
   );
 
   always_ff @(posedge beat_clk) begin
-    beat[6*llr_count[3:0] +: 6] <= llr;
+    for (int k = 0; k < 16; k++)
+      if (llr_count[3:0] == 4'(k))
+        beat[6*k +: 6] <= llr;
   end
 
   always_ff @(posedge unit_clk) begin

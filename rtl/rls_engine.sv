@@ -113,7 +113,9 @@ module rls_engine
   always_comb begin
     if (read_identity) begin
       row_in = '0;
-      row_in[MANT_W*read_row +: MANT_W] = 16'd16384;
+      for (int k = 0; k < 16; k++)
+        if (read_row == 4'(k))
+          row_in[MANT_W*k +: MANT_W] = 16'd16384;
     end else begin
       row_in = read_bank ? row_read1 : row_read0;
     end
