@@ -1,0 +1,190 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+
+FLOW_HOME   ?= /opt/orfs/flow
+PYTHON_EXE  ?= python3
+DESIGN_JSON ?= design.json
+NUM_CORES   ?= 8
+
+# FLOW
+# Each stage starts from the previous stage's saved database and runs again
+# only when the content of its inputs changes. A stage's hash takes in the
+# previous stage's hash, so a change flows down to every later stage.
+FLOW_BUILD := build/flow
+STAMPS     := $(FLOW_BUILD)/stamps
+RESULTS    := $(FLOW_BUILD)/results/asap7/dasyure_eq/base
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command
+# line. DFFHQx4 is added because it has no scan twin. Synthesis maps to LVT
+# and RVT only, and timing repair swaps cells on failing paths to SLVT, which
+# keeps SLVT well under a quarter of the cells.
+DONT_USE_CELLS       := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+SYNTH_DONT_USE_CELLS := $(DONT_USE_CELLS) *_ASAP7_75t_SL
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
+  WORK_HOME=$(abspath $(FLOW_BUILD)) \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(1)'
+ORFS = $(call orfs,$(DONT_USE_CELLS))
+
+RTL_FILES := $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+SDC       := constraints/dasyure_eq.sdc constraints/derates.sdc
+
+YOSYS_INPUTS     = $(DESIGN_JSON) $(RTL_FILES) flow/config.mk flow/cells/clock_gate.v
+SYNTH_INPUTS     = $(SDC) flow/parasitics.tcl
+FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(SDC) flow/config.mk flow/floorplan.mk $(wildcard flow/floorplan/*.tcl) flow/pin_order.txt
+PLACE_INPUTS     = flow/place.mk $(wildcard flow/place/*.tcl)
+CTS_INPUTS       = flow/cts.mk $(wildcard flow/cts/*.tcl)
+ROUTE_INPUTS     = flow/route.mk $(wildcard flow/route/*.tcl)
+
+# $(call hash_stamp,STAGE,PREREQUISITE,INPUTS,EXTRA TEXT)
+# The stamp is rewritten only when the hash differs, so make's dates follow content.
+define hash_stamp
+$(STAMPS)/$(1).hash: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$(4)'; cat $$(filter-out FORCE,$$^) $(3); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call hash_stamp,yosys,,$(YOSYS_INPUTS),$(SYNTH_DONT_USE_CELLS)))
+$(eval $(call hash_stamp,synth,$(STAMPS)/yosys.hash,$(SYNTH_INPUTS)))
+$(eval $(call hash_stamp,floorplan,$(STAMPS)/synth.done,$(FLOORPLAN_INPUTS)))
+$(eval $(call hash_stamp,place,$(STAMPS)/floorplan.hash,$(PLACE_INPUTS)))
+$(eval $(call hash_stamp,cts,$(STAMPS)/place.hash,$(CTS_INPUTS)))
+$(eval $(call hash_stamp,route,$(STAMPS)/cts.hash,$(ROUTE_INPUTS)))
+$(eval $(call hash_stamp,final,$(STAMPS)/route.hash,))
+
+$(STAMPS)/yosys.done: $(STAMPS)/yosys.hash
+	$(call orfs,$(SYNTH_DONT_USE_CELLS)) do-yosys-canonicalize do-yosys
+	touch $@
+
+# The SDC is copied in here, so a constraint change does not rerun Yosys.
+$(STAMPS)/synth.done: $(STAMPS)/synth.hash $(STAMPS)/yosys.done
+	cp constraints/derates.sdc $(RESULTS)/derates.sdc
+	cp constraints/dasyure_eq.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	touch $@
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(STAMPS)/synth.done
+	$(ORFS) do-floorplan
+	touch $@
+
+$(STAMPS)/global_place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(STAMPS)/place.done: $(STAMPS)/global_place.done
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
+	$(ORFS) do-cts
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
+	$(ORFS) do-route
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
+	$(ORFS) do-finish
+	touch $@
+
+.PHONY: synth floorplan place cts route final
+synth floorplan place cts route final: %: $(STAMPS)/%.done
+
+# CI FLOW
+# Synthesis through global placement with scan stitched, then the flow's own
+# checks of the placed database.
+CHECKS    := $(FLOW_BUILD)/checks
+FLOW_VARS := $(FLOW_BUILD)/objects/asap7/dasyure_eq/base/vars.tcl
+
+.PHONY: flow-ci
+flow-ci: $(STAMPS)/global_place.done
+	@mkdir -p $(CHECKS)
+	$(ORFS) vars > /dev/null
+	for mode in flow func shift; do \
+	  SIGNOFF_MODE=$$mode FLOW_VARS=$(FLOW_VARS) CHECK_ODB=$(RESULTS)/3_3_place_gp.odb \
+	    openroad -no_init -no_splash -exit scripts/flow/check_placed.tcl > $(CHECKS)/check_placed_$$mode.log 2>&1 \
+	    || { grep -h "FAIL\|Error" $(CHECKS)/check_placed_$$mode.log; exit 1; }; \
+	  tail -1 $(CHECKS)/check_placed_$$mode.log; \
+	done
+	openroad -python -no_splash -exit scripts/flow/check_floorplan.py $(RESULTS)/3_3_place_gp.odb \
+	  $(RESULTS)/1_synth.odb flow/pin_order.txt $(FLOW_VARS) 2>&1 | grep -v "^swig" | tee $(CHECKS)/check_floorplan.log
+
+# EARLY SIGN-OFF
+# Constraints, exceptions and taps of the placed design in every mode and corner.
+.PHONY: signoff-early
+signoff-early: $(STAMPS)/global_place.done
+	signoff run signoff/dasyure_eq.toml --early $(RESULTS)/3_3_place_gp.odb
+
+.PHONY: FORCE
+FORCE:
+
+# MODEL
+.PHONY: model
+model:
+	bash tests/model/run.sh
+
+# CI
+# Function checks with mutants and coverage, the model self-check, the flow
+# through global placement with its own checks, and the early sign-off run
+# on the placed database.
+.PHONY: ci ci-function ci-early
+ci: ci-function model flow-ci ci-early
+
+ci-function:
+	signoff run signoff/dasyure_eq.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j $(NUM_CORES)
+
+ci-early: $(STAMPS)/global_place.done
+	signoff run signoff/dasyure_eq.toml --early $(RESULTS)/3_3_place_gp.odb --out build/ci/early -j $(NUM_CORES)
+
+# OWN CHECKS
+# The project's checks of what sign-off does not measure. Each reads the
+# flow's results and works under build/checks. Another database is given
+# as, for example, make check-gating CHECK_ODB=build/flow/results/asap7/dasyure_eq/base/3_place.odb.
+CHECKS_WORK   := build/checks
+CHECK_THREADS ?= 4
+CHECK_ODB     ?= $(RESULTS)/6_final.odb
+POWER_SPEF    ?= $(RESULTS)/6_final.spef
+SYNTH_NETLIST ?= $(RESULTS)/1_2_yosys.v
+
+.PHONY: checks check-scan check-reset-x check-power check-gating check-isolation
+checks: check-gating check-reset-x check-isolation check-scan check-power
+
+check-scan:
+	$(PYTHON_EXE) scripts/checks/scan_shift.py --odb $(CHECK_ODB) --work $(CHECKS_WORK)/scan
+
+check-reset-x:
+	$(PYTHON_EXE) scripts/checks/reset_x.py --work $(CHECKS_WORK)/reset_x
+	$(PYTHON_EXE) scripts/checks/reset_x.py --work $(CHECKS_WORK)/reset_x_synth --netlist $(SYNTH_NETLIST)
+
+check-power:
+	$(PYTHON_EXE) scripts/checks/power_ratio.py --odb $(CHECK_ODB) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
+	  --work $(CHECKS_WORK)/power --threads $(CHECK_THREADS)
+
+check-gating:
+	CHECK_ODB=$(CHECK_ODB) openroad -no_splash -no_init -exit scripts/checks/clock_gating.tcl
+
+check-isolation:
+	$(PYTHON_EXE) scripts/checks/operand_isolation.py --work $(CHECKS_WORK)/isolation --threads $(CHECK_THREADS)
+
+# CHECKS ON BAD INPUTS
+# Each check is run once on an input made wrong on purpose, and this target
+# passes only when every one of them fails.
+BAD := $(CHECKS_WORK)/bad
+
+.PHONY: checks-bad-inputs
+checks-bad-inputs:
+	@mkdir -p $(BAD)
+	$(PYTHON_EXE) tests/checks/replace_text.py rtl/intake.sv $(BAD)/intake.sv "position  <= 8'd0;" ""
+	! $(PYTHON_EXE) scripts/checks/reset_x.py --work $(BAD)/reset_x --replace rtl/intake.sv=$(BAD)/intake.sv
+	$(PYTHON_EXE) tests/checks/replace_text.py rtl/lane.sv $(BAD)/lane.sv ".enable(ctrl.op_b | rst)," ".enable(1'b1),"
+	! $(PYTHON_EXE) scripts/checks/operand_isolation.py --work $(BAD)/isolation --threads $(CHECK_THREADS) \
+	  --replace rtl/lane.sv=$(BAD)/lane.sv
+	CHECK_ODB=$(CHECK_ODB) BAD_ODB=$(BAD)/ungated.odb openroad -no_splash -no_init -exit tests/checks/ungated_database.tcl
+	! CHECK_ODB=$(BAD)/ungated.odb openroad -no_splash -no_init -exit scripts/checks/clock_gating.tcl
+	$(PYTHON_EXE) scripts/checks/scan_shift.py --odb $(CHECK_ODB) --work $(CHECKS_WORK)/scan
+	$(PYTHON_EXE) tests/checks/cut_scan_chain.py $(CHECKS_WORK)/scan/netlist.v $(BAD)/cut_netlist.v
+	! $(PYTHON_EXE) scripts/checks/scan_shift.py --odb $(CHECK_ODB) --work $(BAD)/scan --netlist $(BAD)/cut_netlist.v

@@ -1,0 +1,34 @@
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# The M1 and M2 rails rise through stacked vias to M7 straps that lie under the
+# M9 straps, and M8 closes the mesh with M9 above. A stack cannot pass an M8
+# strap of the other net, so the rails need the M7 straps rather than reaching
+# M9 directly. The M9 straps are the block's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 9.456 -pitch 20.0 -offset 4.528
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+
+# The stacks are four cuts wide to leave M3 to M6 mostly free under the straps.
+# Via arrays at the default pitch break the cut spacing rules from V6 upward,
+# which only the sign-off deck sees, so every connection that passes V6 or
+# above has its cut pitch set.
+add_pdn_connect -grid core -layers {M2 M7} -max_columns 4 -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# SRAM GRID
+# The SRAM supply pins run across the macro on M4. M5 straps over each macro
+# pick them up and meet the M8 straps of the core grid.
+define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_64x256} -voltage_domains CORE
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.6 -pitch 4.8 -offset 1.2
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.114 0.114}

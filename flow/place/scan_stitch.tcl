@@ -1,0 +1,365 @@
+# SCAN CHAINS
+# The scan flops are stitched by location once global placement has put them
+# in place. Chain k takes the k-th strip of the die from the west, runs north
+# on the west half of its strip and back south on the east half, so that it
+# starts and ends near its pins on the south edge. The clk_reg flops close the
+# last chain behind a lockup latch on clk.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set chain_count $::env(SCAN_CHAINS)
+
+proc is_scan_flop {inst} {
+  return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc input_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# CLOCK DOMAINS
+# A flop's domain is the clock port that its clock pin traces back to, through
+# repeaters and clock gates.
+proc clock_port {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "[[$iterm getInst] getName] has an unconnected clock pin"
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "Clock net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[is_repeater $inst]} {
+      set iterm [input_iterm $inst]
+    } else {
+      error "Clock net [$net getName] is driven by [$inst getName], which is no gate or repeater"
+    }
+  }
+}
+
+# The flops whose outputs reach this net through at most depth gates.
+proc source_flops {net depth} {
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    return {}
+  }
+  set inst [[$net getFirstOutput] getInst]
+  if {[[$inst getMaster] isBlock]} {
+    return {}
+  }
+  if {[[$inst getMaster] isSequential]} {
+    return [list $inst]
+  }
+  set found {}
+  if {$depth > 0} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend found {*}[source_flops [$iterm getNet] [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+set domain {}
+set flops {}
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} {
+    lappend flops $inst
+    dict set domain $inst [clock_port [$inst findITerm CLK]]
+  }
+}
+
+# SYNCHRONIZERS
+# A flop with another domain's flop close behind its D input may be a
+# synchronizer's first stage, which must feed its second stage and nothing
+# else. Where it reaches exactly one flop of its own domain, it is stitched
+# right before that flop, which it already drives. Otherwise it is kept from
+# the end of a chain.
+set readers {}
+set foreign {}
+foreach inst $flops {
+  foreach source [source_flops [[$inst findITerm D] getNet] 3] {
+    if {![dict exists $domain $source]} {
+      continue
+    }
+    dict lappend readers $source $inst
+    if {[dict get $domain $source] ne [dict get $domain $inst]} {
+      dict set foreign $inst 1
+    }
+  }
+}
+set second_stage {}
+foreach inst [dict keys $foreign] {
+  if {![dict exists $readers $inst]} {
+    continue
+  }
+  set next [lsort -unique [dict get $readers $inst]]
+  if {[llength $next] == 1 && $next ne $inst && [dict get $domain $next] eq [dict get $domain $inst]
+      && ![dict exists $second_stage $next] && $next ni [dict values $second_stage]} {
+    dict set second_stage $next $inst
+  }
+}
+puts "Scan stitching: [dict size $foreign] flops take another domain's data, [dict size $second_stage] are first stages"
+
+# A unit is {x y members}: one flop, or a first stage with its second stage.
+proc units_of {instances second_stage} {
+  set units {}
+  foreach inst $instances {
+    if {$inst in [dict values $second_stage]} {
+      continue
+    }
+    set members [list $inst]
+    if {[dict exists $second_stage $inst]} {
+      set members [list [dict get $second_stage $inst] $inst]
+    }
+    lappend units [concat [center $inst] [list $members]]
+  }
+  return $units
+}
+
+set clk_flops {}
+set reg_flops {}
+foreach inst $flops {
+  switch [dict get $domain $inst] {
+    clk {lappend clk_flops $inst}
+    clk_reg {lappend reg_flops $inst}
+    default {error "Scan flop [$inst getName] is clocked from [dict get $domain $inst]"}
+  }
+}
+set clk_units [lsort -integer -index 0 [units_of $clk_flops $second_stage]]
+set reg_units [units_of $reg_flops $second_stage]
+set stitched 0
+foreach unit [concat $clk_units $reg_units] {
+  incr stitched [llength [lindex $unit 2]]
+}
+if {$stitched != [llength $flops]} {
+  error "Synchronizer pairing lost [expr {[llength $flops] - $stitched}] scan flops"
+}
+
+# CHAIN LENGTHS
+set total [llength $flops]
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lappend lengths [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
+}
+set clk_lengths $lengths
+lset clk_lengths end [expr {[lindex $lengths end] - [llength $reg_flops]}]
+if {[lindex $clk_lengths end] < 0} {
+  error "The [llength $reg_flops] clk_reg flops do not fit in one chain of [lindex $lengths end]"
+}
+
+# STRIPS
+# A synchronizer pair that would overrun a chain by one gives way to the next
+# single flop, so that lengths stay within one.
+proc take_strip {units_name need} {
+  upvar $units_name units
+  set strip {}
+  while {$need > 0 && [llength $units]} {
+    set index 0
+    if {[llength [lindex $units 0 2]] > $need} {
+      for {set candidate 1} {$candidate < [llength $units]} {incr candidate} {
+        if {[llength [lindex $units $candidate 2]] == 1} {
+          set index $candidate
+          break
+        }
+      }
+    }
+    set unit [lindex $units $index]
+    set units [lreplace $units $index $index]
+    lappend strip $unit
+    incr need -[llength [lindex $unit 2]]
+  }
+  return $strip
+}
+
+proc loop_order {strip} {
+  set strip [lsort -integer -index 0 $strip]
+  set half [expr {[llength $strip] / 2}]
+  set north [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
+  set south [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
+  set order {}
+  foreach unit [concat $north $south] {
+    lappend order {*}[lindex $unit 2]
+  }
+  return $order
+}
+
+# A flop that takes another domain's data trades places with the nearest
+# unpaired flop before it that does not.
+proc keep_off_end {order foreign second_stage} {
+  if {![dict exists $foreign [lindex $order end]]} {
+    return $order
+  }
+  for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $order $index]
+    if {![dict exists $foreign $inst] && ![dict exists $second_stage $inst] && $inst ni [dict values $second_stage]} {
+      set last [lindex $order end]
+      lset order end [lindex $order $index]
+      lset order $index $last
+      return $order
+    }
+  }
+  error "Every flop of a chain takes another domain's data"
+}
+
+set chains {}
+foreach need $clk_lengths {
+  lappend chains [keep_off_end [loop_order [take_strip clk_units $need]] $foreign $second_stage]
+}
+if {[llength $clk_units]} {
+  error "[llength $clk_units] scan flops were left out of the chains"
+}
+
+# The clk_reg flops run toward the last chain's output pin, farthest first.
+set last_pin [$block findBTerm "scan_out\[[expr {$chain_count - 1}]\]"]
+set pin_x [[$last_pin getBBox] xMin]
+set pin_y [[$last_pin getBBox] yMin]
+set ranked {}
+foreach unit $reg_units {
+  lassign $unit x y members
+  lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $members]
+}
+set reg_order {}
+foreach entry [lsort -integer -decreasing -index 0 $ranked] {
+  lappend reg_order {*}[lindex $entry 1]
+}
+if {[llength $reg_order]} {
+  set reg_order [keep_off_end $reg_order $foreign $second_stage]
+}
+
+# CELLS
+set vt [lindex [split [lindex $::env(HOLD_BUF_CELL) 0] _] end]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_$vt]
+set latch_master [$db findMaster DLLx1_ASAP7_75t_$vt]
+
+proc add_cell {master name location} {
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc add_net {name} {
+  return [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+proc port_location {bterm} {
+  set box [$bterm getBBox]
+  return [list [$box xMin] [$box yMax]]
+}
+
+# The net behind a port's input buffer, where placement added one.
+proc port_net {bterm} {
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [is_repeater [[lindex $loads 0] getInst]]} {
+    return [[[[lindex $loads 0] getInst] getFirstOutput] getNet]
+  }
+  return $net
+}
+
+# SCAN ENABLE
+set enable_net [port_net [$block findBTerm scan_en]]
+foreach inst $flops {
+  [$inst findITerm SE] connect $enable_net
+}
+
+# STITCHING
+set tie_cells {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set order [lindex $chains $chain]
+  if {$chain == $chain_count - 1 && [llength $reg_order]} {
+    set last [lindex $order end]
+    set latch [add_cell $latch_master scan_lockup_$chain [center $last]]
+    [$latch findITerm D] connect [[$last findITerm QN] getNet]
+    [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+    set latch_net [add_net scan_lockup_$chain]
+    [$latch findITerm Q] connect $latch_net
+    set order [concat $order [list $latch] $reg_order]
+  }
+
+  set input [$block findBTerm "scan_in\[$chain\]"]
+  set previous_net [port_net $input]
+  if {$previous_net eq [$input getNet]} {
+    set buffer [add_cell $buffer_master scan_in_buffer_$chain [port_location $input]]
+    [$buffer findITerm A] connect $previous_net
+    set previous_net [add_net scan_in_buffered_$chain]
+    [$buffer findITerm Y] connect $previous_net
+  }
+
+  foreach inst $order {
+    if {[is_scan_flop $inst]} {
+      [$inst findITerm SI] connect $previous_net
+      set previous_net [[$inst findITerm QN] getNet]
+    } else {
+      set previous_net [[$inst findITerm Q] getNet]
+    }
+  }
+
+  # The port was tied low until now. An output buffer that placement put
+  # behind the tie is kept, else one is added.
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  if {[llength [[$output getNet] getBTerms]] > 1} {
+    $output disconnect
+    $output connect [add_net scan_out_$chain]
+  }
+  set output_net [$output getNet]
+  set driver [$output_net getFirstOutput]
+  if {$driver ne "NULL" && [is_repeater [$driver getInst]]} {
+    set input_pin [input_iterm [$driver getInst]]
+    lappend tie_cells [[[$input_pin getNet] getFirstOutput] getInst]
+    $input_pin disconnect
+    $input_pin connect $previous_net
+  } else {
+    if {$driver ne "NULL"} {
+      lappend tie_cells [$driver getInst]
+      $driver disconnect
+    }
+    set buffer [add_cell $buffer_master scan_out_buffer_$chain [port_location $output]]
+    [$buffer findITerm A] connect $previous_net
+    [$buffer findITerm Y] connect $output_net
+  }
+
+  set length 0
+  foreach inst $order {
+    incr length [is_scan_flop $inst]
+  }
+  puts "Scan chain $chain: $length flops"
+}
+
+# Tie cells left without a load are removed.
+foreach tie [lsort -unique $tie_cells] {
+  set net [[$tie getFirstOutput] getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    continue
+  }
+  odb::dbInst_destroy $tie
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "Scan stitching: $total flops in $chain_count chains, [llength $reg_flops] on clk_reg"
+
+# SUPPLIES
+# Port buffers from placement and the cells added here join the supply nets.
+global_connect

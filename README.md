@@ -1,0 +1,67 @@
+# Dasyure-EQ
+
+Dasyure-EQ is the widely-linear RLS burst equalizer of the modem's GSM/EDGE receive path. It takes bursts of
+2x-oversampled samples, derotates them by a quarter turn per symbol, trains a 16-element real RLS equalizer on the
+midamble and on decisions over the data symbols, and sends 6-bit LLRs scaled by the inverse training-error power
+to the channel decoder. It is one flat ASAP7 hard macro (`dasyure_eq`) with six SRAMs, clocked at 850 MHz, with
+a 200 MHz register port. The block has one level, so its flat timing is the sign-off run itself.
+
+<img src="runs/img/r03_layout.png" width="480" alt="Placed layout, run r03">
+
+Placed layout of run r03: P SRAMs in the north corners, window SRAM pairs in the south corners, pins between them.
+
+**Status: not signed off.** The RTL and its bench are complete at LANES = 8 and the design is placed. Timing is
+not yet closed, and the clock tree, routing, GDS and the full sign-off run are still to come.
+
+## Targets and results
+
+Figures come from commit 320c196 (RTL) and the runs named; runs are recorded in [runs/](runs/index.rst).
+
+| Target | Specification | Measured | Run | State |
+|---|---|---|---|---|
+| LLRs bit-exact with the model | every burst of every run | 12 of 12 bench runs pass | bench | met |
+| Update latency | at most U = 88 cycles (8 lanes) | 88 | bench `workload` | met |
+| Burst cycles | at most 142 U + 800 = 13,296 | 12,998 | bench `workload` | met |
+| Line and branch coverage | at least 90% | passes (lines 99%, branches 98% at 16 lanes) | `signoff --only coverage` | met |
+| Mutants | signoff's bars | pass, 2 survivors listed | `signoff --only mutants` | met, survivors open |
+| Compute clock | 850 MHz at SS 0.63 V 100 C with OCV | WNS -142.2 ps, TNS -169.5 ns placed | r03 | open |
+| Placed cells | about 52,000 | 122,490 placed, 115,932 synthesized | r03 | estimate missed, see r02 |
+| Outline | 2:1, long edge south, 54% utilization | 273.2 x 136.6 um die, 54.02% | r03 | met |
+| Pins | south edge, neighbor order | all 258 in order | r03, `check_floorplan.py` | met |
+| Scan | 12 balanced chains | 876 to 877 flops each | r03 | met |
+| SLVT share | at most 25% of cells | not measured yet | | open |
+| Clock-gated flops | at least 90% | not measured on a netlist yet | | open |
+| Idle power | at most 15% of full load | not measured yet | | open |
+| Quarter-load power | at most 40% of full load | not measured yet | | open |
+| Operand isolation | under 2% of discarded products toggle | not measured yet | | open |
+| Static IR drop | within 2% per rail | not run yet | | open |
+| Hold at FF | no violation | not run yet | | open |
+| DRC, LVS, antennas | sign-off | not run yet | | open |
+
+## Building and testing
+
+The tools come with the machine: OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, OpenROAD,
+Verilator 5.046, Icarus Verilog, KLayout, and the `signoff` command, which is the project's sign-off. Only
+`SIGNOFF PASS` from `signoff run signoff/dasyure_eq.toml` signs the block off.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the CI test: function checks (lock, design, bench, coverage, mutants), the model self-check, the flow through global placement with its own checks, and `signoff run --early` on the placed database |
+| `make model` | the reference model's self-check |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages; each starts from the previous stage's database and runs again only when its inputs' content changes |
+
+`.ci/run` installs what is missing and runs `make ci`.
+
+## Repository
+
+| Path | Contents |
+|---|---|
+| `doc/` | specification, interface, design review |
+| `rtl/` | the RTL, one module per file |
+| `model/`, `tests/model/` | the bit-exact reference model and its self-check |
+| `tb/` | the self-checking top-level bench and the SRAM simulation models |
+| `constraints/` | the SDC for both modes |
+| `flow/` | the flow configuration and its Tcl hooks, the pin order |
+| `scripts/` | the flow's own checks and the project's own sign-off scripts |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `runs/` | the table of runs and their records |
