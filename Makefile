@@ -142,8 +142,8 @@ ci-early: $(STAMPS)/global_place.done
 
 # OWN CHECKS
 # The project's checks of what sign-off does not measure. Each reads the
-# flow's results and works under build/checks. Another database is given
-# as, for example, make check-gating CHECK_ODB=build/flow/results/asap7/dasyure_eq/base/3_place.odb.
+# flow's results and works under build/checks. Another database is given by
+# CHECK_ODB, and POWER_SPEF= with a placed one estimates its parasitics.
 CHECKS_WORK   := build/checks
 CHECK_THREADS ?= 4
 CHECK_ODB     ?= $(RESULTS)/6_final.odb
@@ -165,7 +165,7 @@ check-power:
 	  --work $(CHECKS_WORK)/power --threads $(CHECK_THREADS)
 
 check-gating:
-	CHECK_ODB=$(CHECK_ODB) openroad -no_splash -no_init -exit scripts/checks/clock_gating.tcl
+	CHECK_ODB=$(CHECK_ODB) timeout 600 openroad -no_splash -no_init -exit scripts/checks/clock_gating.tcl
 
 check-isolation:
 	$(PYTHON_EXE) scripts/checks/operand_isolation.py --work $(CHECKS_WORK)/isolation --threads $(CHECK_THREADS)
@@ -184,7 +184,10 @@ checks-bad-inputs:
 	! $(PYTHON_EXE) scripts/checks/operand_isolation.py --work $(BAD)/isolation --threads $(CHECK_THREADS) \
 	  --replace rtl/lane.sv=$(BAD)/lane.sv
 	CHECK_ODB=$(CHECK_ODB) BAD_ODB=$(BAD)/ungated.odb openroad -no_splash -no_init -exit tests/checks/ungated_database.tcl
-	! CHECK_ODB=$(BAD)/ungated.odb openroad -no_splash -no_init -exit scripts/checks/clock_gating.tcl
+	! CHECK_ODB=$(BAD)/ungated.odb timeout 600 openroad -no_splash -no_init -exit scripts/checks/clock_gating.tcl
+	CHECK_ODB=$(CHECK_ODB) BAD_ODB=$(BAD)/slvt.odb openroad -no_splash -no_init -exit tests/checks/slvt_database.tcl
+	! $(PYTHON_EXE) scripts/checks/power_ratio.py --odb $(BAD)/slvt.odb $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
+	  --work $(BAD)/power --threads $(CHECK_THREADS)
 	$(PYTHON_EXE) scripts/checks/scan_shift.py --odb $(CHECK_ODB) --work $(CHECKS_WORK)/scan
 	$(PYTHON_EXE) tests/checks/cut_scan_chain.py $(CHECKS_WORK)/scan/netlist.v $(BAD)/cut_netlist.v
 	! $(PYTHON_EXE) scripts/checks/scan_shift.py --odb $(CHECK_ODB) --work $(BAD)/scan --netlist $(BAD)/cut_netlist.v

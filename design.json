@@ -7,6 +7,7 @@
     "rtl/reset_sync.sv",
     "rtl/window_ram.sv",
     "rtl/p_ram.sv",
+    "rtl/multiply.sv",
     "rtl/intake.sv",
     "rtl/lane.sv",
     "rtl/reduce.sv",

@@ -99,6 +99,17 @@ if {$mode ne "shift"} {
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk]
   set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
   set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
+} else {
+  # While shifting, both clocks run in phase and the chains pass from clk to
+  # clk_reg behind a lockup latch, which is timed in full. The synchronizers'
+  # first stages still take the other clock's level on D, which shifting does
+  # not use, so those paths keep only the bound.
+  set clk_first_stages [get_pins {u_reg_port/u_sync_request/stage1*/D u_rst_handshake/stage1*/D}]
+  set reg_first_stages [get_pins {u_reg_port/u_sync_ack/stage1*/D}]
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_reg] -to $clk_first_stages
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $reg_first_stages
+  set_false_path -hold -from [get_clocks clk_reg] -to $clk_first_stages
+  set_false_path -hold -from [get_clocks clk] -to $reg_first_stages
 }
 
 # RESETS

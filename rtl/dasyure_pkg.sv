@@ -53,13 +53,13 @@ package dasyure_pkg;
   typedef logic [SUB_W-1:0] sub_t;
 
   typedef struct packed {
+    logic                  m_load;        // selects of m, once a burst
     logic                  op_a;          // operand A from the read row
     logic                  row_hold;      // later columns of the read row
     logic                  op_b;          // operand B load
-    logic                  op_b_px;       // operand B takes pm, else x
+    logic                  op_b_px;       // operand B takes pm and the multiplier km, else x and operand A
     sub_t                  op_sub;
     logic                  mult;
-    logic                  mult_gain;     // multiplier takes km, else operand A
     logic                  c_load;        // phase C element and shift amounts
     sub_t                  c_sub;
     logic [3:0]            c_row;
@@ -83,6 +83,8 @@ package dasyure_pkg;
 
   typedef struct packed {
     logic       lead_acc;      // leading bits of an earlier column group
+    logic       take;          // old exponent of the next row to renormalize
+    logic [3:0] take_row;
     logic       norm;
     logic [3:0] norm_row;
     logic [3:0] expo_gate;     // exponent banks, index 2 * context + bank
@@ -107,6 +109,7 @@ package dasyure_pkg;
   } gain_sel_t;
 
   typedef struct packed {
+    logic       m_load;        // lambda of the burst
     logic       word_take;
     logic [3:0] x_write;       // one-hot tap
     logic [1:0] x_turn;
@@ -131,9 +134,11 @@ package dasyure_pkg;
     logic       wide1;
     logic       xw2;
     logic       wm2;
+    logic       wm3;
     logic [1:0] w_gate;        // weight bank of each context
     logic       w_clear;
     logic [3:0] w_row;
+    logic [3:0] w_read_row;    // old weight, a cycle ahead of its write
     logic       y_acc;
     logic       y_first;
     logic       y_out;
@@ -144,6 +149,22 @@ package dasyure_pkg;
     logic       code_bit;
     logic       ctx;
   } gain_ctrl_t;
+
+  // BIT LENGTH
+  // Bits needed for an unsigned value, its leading one plus one. A one appended below bit 0 makes the
+  // position of the leading one the answer, found by a tree of halves.
+  function automatic logic [5:0] bit_length(logic [62:0] value);
+    logic [63:0]      found;
+    logic [63:0][5:0] position;
+    found = {value, 1'b1};
+    position = '0;
+    for (int level = 0; level < 6; level++)
+      for (int g = 0; g < (32 >> level); g++) begin
+        position[g] = found[2 * g + 1] ? (position[2 * g + 1] | 6'(1 << level)) : position[2 * g];
+        found[g] = found[2 * g] | found[2 * g + 1];
+      end
+    return position[0];
+  endfunction
 
   // DEROTATION
   // The negation saturates, so -(-2048) gives 2047.

@@ -25,6 +25,7 @@ module gain
 );
 
   // CLOCK GATES
+  logic gclk_m_load;
   logic gclk_word;
   logic gclk_px;
   logic gclk_gain_a;
@@ -40,11 +41,13 @@ module gain
   logic gclk_wide1;
   logic gclk_xw2;
   logic gclk_wm2;
+  logic gclk_wm3;
   logic gclk_y_acc;
   logic gclk_y_out;
   logic gclk_err;
   logic gclk_ep;
 
+  clock_gate u_gate_m_load  (.clk(clk), .enable(ctrl.m_load | rst),    .test_enable(scan_en), .gated_clk(gclk_m_load));
   clock_gate u_gate_word    (.clk(clk), .enable(ctrl.word_take | rst), .test_enable(scan_en), .gated_clk(gclk_word));
   clock_gate u_gate_px      (.clk(clk), .enable(ctrl.px | rst),        .test_enable(scan_en), .gated_clk(gclk_px));
   clock_gate u_gate_gain_a  (.clk(clk), .enable(ctrl.gain_a | rst),    .test_enable(scan_en), .gated_clk(gclk_gain_a));
@@ -60,6 +63,7 @@ module gain
   clock_gate u_gate_wide1   (.clk(clk), .enable(ctrl.wide1 | rst),     .test_enable(scan_en), .gated_clk(gclk_wide1));
   clock_gate u_gate_xw2     (.clk(clk), .enable(ctrl.xw2 | rst),       .test_enable(scan_en), .gated_clk(gclk_xw2));
   clock_gate u_gate_wm2     (.clk(clk), .enable(ctrl.wm2 | rst),       .test_enable(scan_en), .gated_clk(gclk_wm2));
+  clock_gate u_gate_wm3     (.clk(clk), .enable(ctrl.wm3 | rst),       .test_enable(scan_en), .gated_clk(gclk_wm3));
   clock_gate u_gate_y_acc   (.clk(clk), .enable(ctrl.y_acc | rst),     .test_enable(scan_en), .gated_clk(gclk_y_acc));
   clock_gate u_gate_y_out   (.clk(clk), .enable(ctrl.y_out | rst),     .test_enable(scan_en), .gated_clk(gclk_y_out));
   clock_gate u_gate_err     (.clk(clk), .enable(ctrl.err | rst),       .test_enable(scan_en), .gated_clk(gclk_err));
@@ -84,43 +88,37 @@ module gain
   end
 
   // PX CONVERSION
-  logic signed [5:0]          px_h;
+  // The row sum is shifted up until its leading bit sits at bit 30, so rnd(SA, h) is the upper half
+  // rounded at bit 16 with a fixed guard and sticky. A sum of 15 bits or fewer has only zeros below the upper
+  // half and takes no increment. Only 32767 can round out of range, and it stays 32767.
+  logic [5:0]                 px_bits;
   logic signed [MANT_W-1:0]   px_mant_next;
 
   always_comb begin
-    logic [31:0] magnitude;
-    logic [5:0] bits;
-    logic [4:0] amount;
-    logic signed [MANT_W+1:0] moved;
-    logic sticky;
+    logic [31:0] normalized;
+    logic [MANT_W-1:0] upper;
     logic inc;
-    logic signed [MANT_W+1:0] rounded;
-    magnitude = row_sum ^ {32{row_sum[31]}};
-    bits = '0;
-    for (int k = 0; k < 32; k++)
-      if (magnitude[k])
-        bits = 6'(k + 1);
-    px_h = $signed(bits) - 6'sd15;
-    amount = px_h[4:0];
-    moved = (MANT_W+2)'($signed({row_sum, 1'b0}) >>> amount);
-    sticky = |(row_sum & ~(32'hffff_ffff << (amount - 5'd1)));
-    inc = moved[0] & (sticky | ~row_sum[31]);
-    if (px_h > 0)
-      rounded = (MANT_W+2)'($signed(moved[MANT_W+1:1])) + (MANT_W+2)'(inc);
-    else
-      rounded = (MANT_W+2)'(row_sum <<< (-px_h));
-    px_mant_next = (rounded > (MANT_W+2)'(32767)) ? 16'sh7fff : rounded[MANT_W-1:0];
+    px_bits = bit_length(63'(row_sum[30:0] ^ {31{row_sum[31]}}));
+    normalized = row_sum << (5'd31 - px_bits[4:0]);
+    upper = normalized[31:16];
+    inc = normalized[15] & (|normalized[14:0] | ~row_sum[31]) & (upper != 16'h7fff);
+    px_mant_next = upper + MANT_W'(inc);
   end
 
+  // pe = E - 40 + h with h = b - 15
   always_ff @(posedge gclk_px)
-    px_expo <= 7'($signed({2'b00, expo_cur[ctrl.px_row]})) - 7'sd40 + 7'(px_h);
+    px_expo <= 7'($signed({2'b00, expo_cur[ctrl.px_row]})) - 7'sd55 + $signed({1'b0, px_bits});
 
   // GAIN MULTIPLIER
   // One 16 x 16 multiplier forms x(i) pm(i) in phase A, km(i) = rm pm(i) in phase C and the demapper factor.
+  // Both multipliers of the unit are modules of their own. Synthesis maps a module against its own deepest
+  // path, so the adders and shifts here are not relaxed to the depth of the multipliers.
   logic signed [MANT_W-1:0]   gain_a;
   logic signed [MANT_W-1:0]   gain_b;
   logic signed [6:0]          gain_pe;
   logic [EXP_W-1:0]           gain_expo;
+  logic signed [23:0]         gain_low;
+  logic signed [23:0]         gain_high;
   logic signed [23:0]         g_low;
   logic signed [23:0]         g_high;
   logic signed [31:0]         g_product;
@@ -151,10 +149,22 @@ module gain
 
   assign px_mant = gain_a;
 
+  multiply #(.A_W(MANT_W), .B_W(9), .P_W(24)) u_mult_gain_low (
+    .a       (gain_a),
+    .b       ({1'b0, gain_b[7:0]}),
+    .product (gain_low)
+  );
+
+  multiply #(.A_W(MANT_W), .B_W(8), .P_W(24)) u_mult_gain_high (
+    .a       (gain_a),
+    .b       (gain_b[15:8]),
+    .product (gain_high)
+  );
+
   always_ff @(posedge gclk_gain1) begin
     logic signed [7:0] expo_sum;
-    g_low <= 24'(gain_a * $signed({1'b0, gain_b[7:0]}));
-    g_high <= 24'(gain_a * $signed(gain_b[15:8]));
+    g_low <= gain_low;
+    g_high <= gain_high;
     xpm_shift <= px_expo + 7'sd13;
     expo_sum = 8'(gain_pe) + 8'(recip_expo) + 8'sd15;
     k_expo <= expo_sum;
@@ -191,6 +201,10 @@ module gain
   logic signed [47:0] term;
   logic               term_inc;
   logic signed [47:0] denom;
+  logic [23:0]        lambda_start;    // 2^24 - 2^(24 - m)
+
+  always_ff @(posedge gclk_m_load)
+    lambda_start <= 24'((25'd1 << 24) - (25'd1 << (5'd24 - 5'(lambda_m))));
 
   always_ff @(posedge gclk_xpm2) begin
     logic signed [27:0] product;
@@ -211,10 +225,8 @@ module gain
   end
 
   always_ff @(posedge gclk_acc) begin
-    logic signed [49:0] lambda;
     logic signed [49:0] sum;
-    lambda = (50'sd1 <<< 24) - (50'sd1 <<< (5'd24 - 5'(lambda_m)));
-    sum = (ctrl.acc_first ? lambda : 50'(denom)) + 50'(term) + $signed(50'({1'b0, term_inc}));
+    sum = (ctrl.acc_first ? $signed(50'(lambda_start)) : 50'(denom)) + 50'(term) + $signed(50'({1'b0, term_inc}));
     if (sum > 50'sh7fff_ffff_ffff)
       denom <= 48'sh7fff_ffff_ffff;
     else if (sum < -50'sh8000_0000_0000)
@@ -241,10 +253,7 @@ module gain
       value = (error_power < 48'd1048576) ? 48'd1048576 : error_power;
     else
       value = (denom < 48'sd65536) ? 48'd65536 : denom;
-    bits = '0;
-    for (int k = 0; k < 48; k++)
-      if (value[k])
-        bits = 6'(k + 1);
+    bits = bit_length(63'(value));
     recip_trunc <= 16'(value >> (bits - 6'd16));
     recip_guard <= value[bits - 6'd17];
     recip_bits <= bits;
@@ -265,6 +274,8 @@ module gain
   // One 24 x 20 multiplier forms x(j) w(j), the error square, both Newton products and km(i) times the error.
   logic signed [23:0]         wide_a;
   logic signed [19:0]         wide_b;
+  logic signed [34:0]         wide_low;
+  logic signed [33:0]         wide_high;
   logic signed [34:0]         w_low;
   logic signed [33:0]         w_high;
   logic signed [43:0]         wide_product;
@@ -291,7 +302,7 @@ module gain
         wide_b <= {4'd0, seed_next};
       end
       WIDE_RECIP_D: begin
-        wide_a <= -wide_product[23:0];
+        wide_a <= -(24'(w_high) <<< 10) - 24'(w_low);
         wide_b <= wide_b;
       end
       default: begin
@@ -300,18 +311,32 @@ module gain
       end
     endcase
 
+  multiply #(.A_W(24), .B_W(11), .P_W(35)) u_mult_wide_low (
+    .a       (wide_a),
+    .b       ({1'b0, wide_b[9:0]}),
+    .product (wide_low)
+  );
+
+  multiply #(.A_W(24), .B_W(10), .P_W(34)) u_mult_wide_high (
+    .a       (wide_a),
+    .b       (wide_b[19:10]),
+    .product (wide_high)
+  );
+
   always_ff @(posedge gclk_wide1) begin
-    w_low <= 35'(wide_a * $signed({1'b0, wide_b[9:0]}));
-    w_high <= 34'(wide_a * $signed(wide_b[19:10]));
+    w_low <= wide_low;
+    w_high <= wide_high;
     w_shift <= ke;
   end
 
   assign wide_product = (44'(w_high) <<< 10) + 44'(w_low);
 
+  // The Newton sum takes the two partial products directly, so that it is one carry-save adder and not an
+  // adder behind wide_product.
   always_comb begin
     logic signed [49:0] total;
     logic signed [17:0] r;
-    total = (50'($signed({1'b0, wide_b[15:0]})) <<< 31) + 50'(wide_product) + (50'sd1 <<< 31);
+    total = (50'($signed({1'b0, wide_b[15:0]})) <<< 31) + (50'(w_high) <<< 10) + 50'(w_low) + (50'sd1 <<< 31);
     r = 18'(total >>> 32);
     rm_next = (r > 18'sd32767) ? 15'd32767 : r[14:0];
   end
@@ -357,20 +382,31 @@ module gain
   end
 
   // WEIGHTS
+  // The increment takes two cycles, the product and then its shift. The old weight of the row is read with
+  // the shift, a cycle ahead of the write, which keeps the context and row selection off the adder.
+  logic signed [35:0]         w_product;
+  logic                       w_up;         // ke >= 0, a left shift
+  logic [3:0]                 w_left;
+  logic [5:0]                 w_right;
+  logic signed [WEIGHT_W-1:0] weight_old;
+
   always_ff @(posedge gclk_wm2) begin
-    logic signed [35:0] product;
+    w_product <= wide_product[35:0];
+    w_up <= !w_shift[7];
+    w_left <= w_shift[3:0];
+    w_right <= (w_shift < -8'sd36) ? 6'd36 : 6'(-w_shift);
+  end
+
+  always_ff @(posedge gclk_wm3) begin
     logic signed [63:0] moved;
-    logic [5:0] amount;
     logic signed [36:0] shifted;
     logic sticky;
     logic inc;
-    product = wide_product[35:0];
-    amount = (w_shift < -8'sd36) ? 6'd36 : 6'(-w_shift);
-    shifted = $signed({product, 1'b0}) >>> amount;
-    sticky = |(product & ~(36'hf_ffff_ffff << (amount - 6'd1)));
-    inc = shifted[0] & (sticky | ~product[35]);
-    if (w_shift >= 0)
-      moved = 64'(product) <<< w_shift[3:0];
+    shifted = $signed({w_product, 1'b0}) >>> w_right;
+    sticky = |(w_product & ~(36'hf_ffff_ffff << (w_right - 6'd1)));
+    inc = shifted[0] & (sticky | ~w_product[35]);
+    if (w_up)
+      moved = 64'(w_product) <<< w_left;
     else
       moved = 64'($signed(shifted[36:1])) + 64'(inc);
     if (moved > 64'sd1048575)
@@ -379,6 +415,7 @@ module gain
       w_inc <= 21'sh100000;
     else
       w_inc <= moved[20:0];
+    weight_old <= weight_ctx[ctrl.ctx][ctrl.w_read_row];
   end
 
   // One adder serves both contexts, since only the training context is written.
@@ -386,7 +423,7 @@ module gain
 
   always_comb begin
     logic signed [21:0] sum;
-    sum = 22'($signed(weight_ctx[ctrl.ctx][ctrl.w_row])) + 22'(w_inc);
+    sum = 22'(weight_old) + 22'(w_inc);
     if (sum > 22'sd524287)
       weight_new = 20'sh7ffff;
     else if (sum < -22'sd524288)

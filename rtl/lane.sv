@@ -15,7 +15,7 @@ module lane
   input  logic signed [MANT_W-1:0]               km,
   input  logic signed [7:0]                      km_shift,       // ke(i) - E(i) + 37
   input  logic [3:0]                             lambda_m,
-  input  logic signed [6:0]                      norm_shift,
+  input  logic [5:0]                             norm_amount,    // h + 23
   input  logic signed [MANT_W-1:0]               px_mant,
   input  logic signed [6:0]                      px_expo,
   output logic signed [23:0]                     prod_high,
@@ -42,30 +42,35 @@ module lane
     return value[WIDE_W-1:0];
   endfunction
 
-  // One factor of the division by lambda, x + rnd(x, step * m) saturated to 40 bits. The five shift amounts
-  // are constant selections, so m only steers a multiplexer.
-  function automatic wide_t lambda_step(wide_t value, logic [3:0] m, int step);
+  // One factor of the division by lambda, x + rnd(x, step * m) saturated to 40 bits. Pick is one-hot in
+  // m = 4 .. 8, so every shift, guard and sticky term is a fixed wiring and m only gates it. The floor and
+  // the increment share the sign of x, so the sum overflows exactly when its sign differs from that of x.
+  function automatic wide_t lambda_step(wide_t value, logic [4:0] pick, int step);
     wide_t floor_part;
     logic guard;
     logic sticky;
     logic inc;
-    logic signed [WIDE_W+1:0] total;
-    floor_part = value >>> (8 * step);
-    guard = value[8 * step - 1];
-    sticky = |(value & ~({WIDE_W{1'b1}} << (8 * step - 1)));
-    for (int k = 4; k < 8; k++) begin
-      if (m == 4'(k)) begin
-        floor_part = value >>> (k * step);
-        guard = value[k * step - 1];
-        sticky = |(value & ~({WIDE_W{1'b1}} << (k * step - 1)));
-      end
+    logic [WIDE_W:0] total;
+    floor_part = '0;
+    guard = 1'b0;
+    sticky = 1'b0;
+    for (int k = 4; k <= 8; k++) begin
+      wide_t shifted;
+      // The shift has a signed variable of its own. Inside the unsigned AND it would be a logical shift.
+      shifted = value >>> (k * step);
+      floor_part = floor_part | ({WIDE_W{pick[k - 4]}} & shifted);
+      guard = guard | (pick[k - 4] & value[k * step - 1]);
+      sticky = sticky | (pick[k - 4] & |(value & ~({WIDE_W{1'b1}} << (k * step - 1))));
     end
     inc = guard & (sticky | ~value[WIDE_W-1]);
-    total = ($signed({value[WIDE_W-1], value, 1'b1}) + $signed({floor_part[WIDE_W-1], floor_part, inc})) >>> 1;
-    return saturate_wide(64'(total));
+    total = {value, 1'b1} + {floor_part, inc};
+    if (total[WIDE_W] != value[WIDE_W-1])
+      return {value[WIDE_W-1], {(WIDE_W-1){~value[WIDE_W-1]}}};
+    return total[WIDE_W:1];
   endfunction
 
   // CLOCK GATES
+  logic gclk_m_load;
   logic gclk_op_a;
   logic gclk_op_b;
   logic gclk_mult;
@@ -77,6 +82,7 @@ module lane
   logic gclk_lambda3;
   logic gclk_row_out;
 
+  clock_gate u_gate_m_load  (.clk(clk), .enable(ctrl.m_load | rst),  .test_enable(scan_en), .gated_clk(gclk_m_load));
   clock_gate u_gate_op_a    (.clk(clk), .enable(ctrl.op_a | rst),    .test_enable(scan_en), .gated_clk(gclk_op_a));
   clock_gate u_gate_op_b    (.clk(clk), .enable(ctrl.op_b | rst),    .test_enable(scan_en), .gated_clk(gclk_op_b));
   clock_gate u_gate_mult    (.clk(clk), .enable(ctrl.mult | rst),    .test_enable(scan_en), .gated_clk(gclk_mult));
@@ -87,6 +93,15 @@ module lane
   clock_gate u_gate_lambda2 (.clk(clk), .enable(ctrl.lambda2 | rst), .test_enable(scan_en), .gated_clk(gclk_lambda2));
   clock_gate u_gate_lambda3 (.clk(clk), .enable(ctrl.lambda3 | rst), .test_enable(scan_en), .gated_clk(gclk_lambda3));
   clock_gate u_gate_row_out (.clk(clk), .enable(ctrl.row_out | rst), .test_enable(scan_en), .gated_clk(gclk_row_out));
+
+  // SELECTS OF M
+  // A local one-hot copy of m, taken once a burst, keeps the decode and the fanout of m off the lambda steps.
+  // Any m outside 4 .. 7 divides as m = 8.
+  logic [4:0] lambda_pick;
+
+  always_ff @(posedge gclk_m_load)
+    for (int k = 4; k <= 8; k++)
+      lambda_pick[k - 4] <= (k == 8) ? (lambda_m < 4'd4 || lambda_m > 4'd7) : lambda_m == 4'(k);
 
   // READ ROW
   // Column J is used in the read data cycle itself, later columns from a hold register.
@@ -148,27 +163,48 @@ module lane
   end
 
   // MULTIPLIER OPERANDS
+  // In phase C the multiplier takes km instead of operand A. The choice is loaded with operand B, a cycle
+  // ahead of the product, so that the select is a local flop.
   logic signed [MANT_W-1:0] op_a;
   logic signed [MANT_W-1:0] op_b;
+  logic                     use_gain;
 
   always_ff @(posedge gclk_op_a)
     op_a <= row_value[ctrl.op_sub];
 
-  always_ff @(posedge gclk_op_b)
+  always_ff @(posedge gclk_op_b) begin
     if (ctrl.op_b_px)
       op_b <= pm_col[ctrl.op_sub];
     else
       op_b <= MANT_W'($signed(x_col[ctrl.op_sub]));
+    use_gain <= ctrl.op_b_px;
+  end
 
   // MULTIPLY, TWO STAGES
   // The first stage forms the two byte products of operand B; the lane sum or the phase C shift adds them.
+  // Each multiplier is a module of its own. Synthesis maps a module against its own deepest path, so the
+  // shorter lane stages are not relaxed to the depth of the multipliers.
   logic signed [MANT_W-1:0] mult_a;
+  logic signed [23:0]       product_low;
+  logic signed [23:0]       product_high;
 
-  assign mult_a = ctrl.mult_gain ? km : op_a;
+  assign mult_a = use_gain ? km : op_a;
+
+  multiply #(.A_W(MANT_W), .B_W(9), .P_W(24)) u_mult_low (
+    .a       (mult_a),
+    .b       ({1'b0, op_b[7:0]}),
+    .product (product_low)
+  );
+
+  multiply #(.A_W(MANT_W), .B_W(8), .P_W(24)) u_mult_high (
+    .a       (mult_a),
+    .b       (op_b[15:8]),
+    .product (product_high)
+  );
 
   always_ff @(posedge gclk_mult) begin
-    prod_low <= 24'(mult_a * $signed({1'b0, op_b[7:0]}));
-    prod_high <= 24'(mult_a * $signed(op_b[15:8]));
+    prod_low <= product_low;
+    prod_high <= product_high;
   end
 
   // PHASE C ELEMENT
@@ -256,57 +292,58 @@ module lane
     diff <= saturate_wide(64'(diff_sum >>> 1));
 
   always_ff @(posedge gclk_lambda1)
-    lambda1 <= lambda_step(diff, lambda_m, 1);
+    lambda1 <= lambda_step(diff, lambda_pick, 1);
 
   always_ff @(posedge gclk_lambda2)
-    lambda2 <= lambda_step(lambda1, lambda_m, 2);
+    lambda2 <= lambda_step(lambda1, lambda_pick, 2);
 
   always_ff @(posedge gclk_lambda3)
-    lambda3 <= lambda_step(lambda2, lambda_m, 4);
+    lambda3 <= lambda_step(lambda2, lambda_pick, 4);
 
   assign lead = lambda3[WIDE_W-2:0] ^ {(WIDE_W-1){lambda3[WIDE_W-1]}};
 
   // RENORMALIZED MANTISSAS
+  // Each kept value also keeps its reach, its bit length plus eight, so that the shift cycle only compares
+  // it with the amount.
   logic [ROW_CYCLES-1:0][WIDE_W-1:0] keep;
+  logic [ROW_CYCLES-1:0][6:0]        keep_reach;
 
   for (genvar s = 0; s < ROW_CYCLES; s++) begin : gen_keep
     logic gclk_keep;
 
     clock_gate u_gate_keep (.clk(clk), .enable(ctrl.keep[s] | rst), .test_enable(scan_en), .gated_clk(gclk_keep));
 
-    always_ff @(posedge gclk_keep)
+    always_ff @(posedge gclk_keep) begin
       keep[s] <= lambda3;
+      keep_reach[s] <= 7'(bit_length(63'(lead))) + 7'd8;
+    end
   end
 
-  // Left shifts reach 23 places, so the row value is placed 24 bits up and every shift becomes a right shift
-  // that leaves a guard bit. A value whose leading bit lies above the result range saturates.
-  function automatic logic [MANT_W-1:0] renormalize(wide_t value, logic signed [6:0] shift);
-    logic [5:0] amount;
-    logic signed [MANT_W+1:0] moved;
-    logic [WIDE_W-1:0] magnitude;
-    logic [5:0] bits;
-    logic sticky;
-    logic inc;
-    logic signed [MANT_W+1:0] rounded;
-    amount = 6'(shift + 7'sd23);
-    moved = (MANT_W+2)'($signed({value, 24'd0}) >>> amount);
-    sticky = |(value & (~({WIDE_W{1'b1}} << shift[5:0]) >> 1));
-    inc = moved[0] & (sticky | ~value[WIDE_W-1]) & ~shift[6];
-    rounded = (MANT_W+2)'($signed(moved[MANT_W+1:1])) + (MANT_W+2)'(inc);
-    magnitude = value ^ {WIDE_W{value[WIDE_W-1]}};
-    bits = '0;
+  // Bit k of the mask is set when L bit k lies below the guard bit of the shift.
+  logic [WIDE_W-1:0] below_guard;
+
+  always_comb
     for (int k = 0; k < WIDE_W; k++)
-      if (magnitude[k])
-        bits = 6'(k + 1);
-    if ($signed({1'b0, bits}) > 7'sd15 + shift)
+      below_guard[k] = int'(norm_amount) > k + 24;
+
+  // The row value sits 24 bits up, so left shifts of up to 23 places become right shifts by h + 23 that leave
+  // a guard bit. A value whose reach exceeds the amount has its leading bit above the result range and
+  // saturates. Otherwise only a rounding of 32767 upward can overflow, and that keeps 32767.
+  function automatic logic [MANT_W-1:0] renormalize(wide_t value, logic [6:0] reach, logic [5:0] amount,
+                                                    logic [WIDE_W-1:0] below);
+    logic signed [MANT_W+1:0] moved;
+    logic [MANT_W-1:0] mant;
+    logic inc;
+    moved = (MANT_W+2)'($signed({value, 24'd0}) >>> amount);
+    mant = moved[MANT_W:1];
+    inc = moved[0] & (|(value & below) | ~value[WIDE_W-1]) & (mant != 16'h7fff);
+    if (reach > {1'b0, amount})
       return value[WIDE_W-1] ? 16'h8000 : 16'h7fff;
-    if (rounded > (MANT_W+2)'(32767))
-      return 16'h7fff;
-    return rounded[MANT_W-1:0];
+    return mant + MANT_W'(inc);
   endfunction
 
   always_ff @(posedge gclk_row_out)
     for (int s = 0; s < ROW_CYCLES; s++)
-      row_out[s] <= renormalize(keep[s], norm_shift);
+      row_out[s] <= renormalize(keep[s], keep_reach[s], norm_amount, below_guard);
 
 endmodule

@@ -133,7 +133,7 @@ module rls_engine
   logic [EXP_W-1:0]              expo_row;
   logic [TAPS-1:0][WEIGHT_W-1:0] weights;
   logic signed [31:0]            row_sum;
-  logic signed [6:0]             norm_shift;
+  logic [5:0]                    norm_amount;
 
   gain u_gain (
     .clk         (engine_clk),
@@ -181,26 +181,26 @@ module rls_engine
     end
 
     lane #(.J(J)) u_lane (
-      .clk        (engine_clk),
-      .rst        (rst),
-      .scan_en    (scan_en),
-      .ctrl       (lane_ctrl),
-      .row_in     (row_in),
-      .x_col      (x_col),
-      .expo_col   (expo_col),
-      .expo_row   (expo_row),
-      .km         (km),
-      .km_shift   (km_shift),
-      .lambda_m   (lambda_m),
-      .norm_shift (norm_shift),
-      .px_mant    (px_mant),
-      .px_expo    (px_expo),
-      .prod_high  (prod_high[J]),
-      .prod_low   (prod_low[J]),
-      .lead       (lead[J]),
-      .pm_col     (pm_col),
-      .pe_col     (pe_col),
-      .row_out    (row_out)
+      .clk         (engine_clk),
+      .rst         (rst),
+      .scan_en     (scan_en),
+      .ctrl        (lane_ctrl),
+      .row_in      (row_in),
+      .x_col       (x_col),
+      .expo_col    (expo_col),
+      .expo_row    (expo_row),
+      .km          (km),
+      .km_shift    (km_shift),
+      .lambda_m    (lambda_m),
+      .norm_amount (norm_amount),
+      .px_mant     (px_mant),
+      .px_expo     (px_expo),
+      .prod_high   (prod_high[J]),
+      .prod_low    (prod_low[J]),
+      .lead        (lead[J]),
+      .pm_col      (pm_col),
+      .pe_col      (pe_col),
+      .row_out     (row_out)
     );
   end
 
@@ -216,14 +216,14 @@ module rls_engine
   );
 
   row_norm u_row_norm (
-    .clk        (engine_clk),
-    .rst        (rst),
-    .scan_en    (scan_en),
-    .ctrl       (norm_ctrl),
-    .init_expo  (init_expo),
-    .lead       (lead),
-    .norm_shift (norm_shift),
-    .expo_cur   (expo_cur)
+    .clk         (engine_clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .ctrl        (norm_ctrl),
+    .init_expo   (init_expo),
+    .lead        (lead),
+    .norm_amount (norm_amount),
+    .expo_cur    (expo_cur)
   );
 
 endmodule

@@ -8,12 +8,14 @@ module row_norm
   input  norm_ctrl_t                      ctrl,
   input  logic [4:0]                      init_expo,
   input  logic [LANES-1:0][WIDE_W-2:0]    lead,
-  output logic signed [6:0]               norm_shift,
+  output logic [5:0]                      norm_amount,    // h + 23
   output logic [TAPS-1:0][EXP_W-1:0]      expo_cur
 );
 
+  logic gclk_take;
   logic gclk_norm;
 
+  clock_gate u_gate_take (.clk(clk), .enable(ctrl.take | rst), .test_enable(scan_en), .gated_clk(gclk_take));
   clock_gate u_gate_norm (.clk(clk), .enable(ctrl.norm | rst), .test_enable(scan_en), .gated_clk(gclk_norm));
 
   // LEADING BITS OF THE ROW
@@ -40,33 +42,43 @@ module row_norm
     assign lead_row = lead_lanes;
   end
 
-  // SHIFT AND NEW EXPONENT
-  // The exponent clamps to 0 .. 31 and the shift absorbs what the clamp removed.
-  logic [5:0]        bits;
-  logic signed [7:0] expo_new;
-  logic signed [7:0] shift_new;
-  logic [EXP_W-1:0]  expo_row;
+  // OLD EXPONENT OF THE ROW
+  // The row's old exponent E is taken a cycle ahead, with the amounts of both clamps, which keeps the
+  // exponent banks off the path from the lanes. With b the bit length of the row, E' = E - 23 + b and
+  // h = b - 15. A clamp at 0 gives h = 8 - E, a clamp at 31 gives h = 39 - E.
+  logic signed [7:0] expo_base;      // E - 23
+  logic [5:0]        amount_low;     // 31 - E
+  logic [5:0]        amount_high;    // 62 - E
 
-  assign expo_row = expo_cur[ctrl.norm_row];
+  always_ff @(posedge gclk_take) begin
+    expo_base <= $signed({3'b000, expo_cur[ctrl.take_row]}) - 8'sd23;
+    amount_low <= 6'd31 - 6'(expo_cur[ctrl.take_row]);
+    amount_high <= 6'd62 - 6'(expo_cur[ctrl.take_row]);
+  end
+
+  // SHIFT AND NEW EXPONENT
+  logic [5:0]        bits;
+  logic signed [7:0] expo_sum;
+  logic [5:0]        amount_new;
+  logic [EXP_W-1:0]  expo_new;
 
   always_comb begin
-    bits = '0;
-    for (int k = 0; k < WIDE_W - 1; k++)
-      if (lead_row[k])
-        bits = 6'(k + 1);
-    shift_new = $signed({2'b00, bits}) - 8'sd15;
-    expo_new = $signed({3'b000, expo_row}) - 8'sd8 + shift_new;
-    if (expo_new < 0) begin
-      shift_new = shift_new - expo_new;
+    bits = bit_length(63'(lead_row));
+    expo_sum = expo_base + $signed({2'b00, bits});
+    if (expo_sum < 0) begin
+      amount_new = amount_low;
       expo_new = '0;
-    end else if (expo_new > 8'sd31) begin
-      shift_new = shift_new - (expo_new - 8'sd31);
-      expo_new = 8'sd31;
+    end else if (expo_sum > 8'sd31) begin
+      amount_new = amount_high;
+      expo_new = 5'd31;
+    end else begin
+      amount_new = bits + 6'd8;
+      expo_new = expo_sum[EXP_W-1:0];
     end
   end
 
   always_ff @(posedge gclk_norm)
-    norm_shift <= shift_new[6:0];
+    norm_amount <= amount_new;
 
   // ROW EXPONENTS OF BOTH BANKS OF BOTH CONTEXTS
   logic [3:0][TAPS-1:0][EXP_W-1:0] expo;
@@ -82,7 +94,7 @@ module row_norm
         if (ctrl.expo_init)
           entry[i] <= init_expo;
         else if (ctrl.norm_row == 4'(i))
-          entry[i] <= expo_new[EXP_W-1:0];
+          entry[i] <= expo_new;
 
     assign expo[g] = entry;
   end

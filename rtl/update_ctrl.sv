@@ -233,7 +233,6 @@ module update_ctrl
     gain_d.ctx = ctx;
     gain_d.directed = directed;
     gain_d.code_bit = (update_next < 8'd26) ? code[5'(update_next)] : 1'b0;
-    lane_d.mult_gain = lane_ctrl.mult_gain;
     lane_d.store_shift = lane_ctrl.store_shift;
     gain_d.x_turn = gain_ctrl.x_turn;
 
@@ -250,6 +249,8 @@ module update_ctrl
         gain_d.x_turn = 2'(60 + t - 2);
       end
       if (t == 1) begin
+        lane_d.m_load = 1'b1;
+        gain_d.m_load = 1'b1;
         gain_d.ep_gate = 1'b1;
         gain_d.ep_clear = 1'b1;
         if (fresh_next) begin
@@ -299,14 +300,7 @@ module update_ctrl
         lane_d.op_b_px = 1'b1;
         lane_d.op_sub = sub_t'((t - C0 + 1) % K);
       end
-      if (t >= 2 && t <= A_END + 1) begin
-        lane_d.mult = 1'b1;
-        lane_d.mult_gain = 1'b0;
-      end
-      if (t >= C0 && t <= C_END) begin
-        lane_d.mult = 1'b1;
-        lane_d.mult_gain = 1'b1;
-      end
+      lane_d.mult = (t >= 2 && t <= A_END + 1) || (t >= C0 && t <= C_END);
 
       // Lane phase C pipeline
       if (t >= C0 && t <= C_END) begin
@@ -342,6 +336,10 @@ module update_ctrl
       // Renormalization
       if (K > 1)
         norm_d.lead_acc = t >= C0 + 6 && t <= C_END + 6 && (t - C0 - 6) % K != K - 1;
+      if (t >= C0 + 4 + K && t <= C_END + 5 && (t - C0 - 4 - K) % K == 0) begin
+        norm_d.take = 1'b1;
+        norm_d.take_row = 4'((t - C0 - 4 - K) / K);
+      end
       if (t >= C0 + 5 + K && t <= C_END + 6 && (t - C0 - 5 - K) % K == 0) begin
         norm_d.norm = 1'b1;
         norm_d.norm_row = 4'((t - C0 - 5 - K) / K);
@@ -389,8 +387,12 @@ module update_ctrl
       end
       gain_d.wm2 = t >= C0 + 1 && t < C0 + 1 + A_END && (t - C0 - 1) % K == 0;
       if (t >= C0 + 2 && t < C0 + 2 + A_END && (t - C0 - 2) % K == 0) begin
+        gain_d.wm3 = 1'b1;
+        gain_d.w_read_row = 4'((t - C0 - 2) / K);
+      end
+      if (t >= C0 + 3 && t < C0 + 3 + A_END && (t - C0 - 3) % K == 0) begin
         gain_d.w_gate[ctx] = 1'b1;
-        gain_d.w_row = 4'((t - C0 - 2) / K);
+        gain_d.w_row = 4'((t - C0 - 3) / K);
       end
 
       // A priori output, error and error power

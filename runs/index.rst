@@ -53,6 +53,40 @@ taken with ideal clocks and is only a guide. Areas are standard cells without th
      - -15.2
      -
      -
+   * - r04
+     - 85d9930
+     - 16
+     - clock tree
+     - 190,982
+     - 21,734 (before repair)
+     - -76.4 (flow SDC)
+     - -127.8
+     - -115.2
+     -
+     -
+   * - r05
+     - 320c196
+     - 8
+     - global route
+     - 131,629 (clock tree)
+     - 16,133 (clock tree)
+     - -131.1 (flow SDC)
+     - -158.3 (clock tree)
+     - 20.0
+     - 0
+     -
+
+   * - r06
+     - this commit
+     - 8
+     - detailed placement
+     - 114,509
+     -
+     - -45.1
+     - -0.5
+     -
+     -
+     -
 
 Records
 =======
@@ -60,4 +94,7 @@ Records
 - :doc:`first_placement`: r01, the first synthesis and placement at 16 lanes.
 - :doc:`r02_lanes`: r02, a second placement at 16 lanes and the choice of LANES = 8.
 - :doc:`r03_placement_8_lanes`: the first placement at 8 lanes.
+- :doc:`r04_clock_tree_16_lanes`: the first clock tree, at 16 lanes, and its hold misses.
+- :doc:`r05_clock_tree_8_lanes`: the clock tree and global route at 8 lanes, with SRAM clock buffers, grouped chains and the shift-mode crossing exceptions.
 - :doc:`flow_checks`: the flow's own checks, each seen to fail on a bad input.
+- :doc:`r06_engine_paths`: r06, the engine's long paths closed in the RTL.

@@ -192,14 +192,31 @@ proc take_strip {units_name need} {
   return $strip
 }
 
+# Flops behind one clock gate follow each other, in the order that their
+# group's middle takes on the loop, so that a chain seldom crosses between
+# clock tree branches, whose skew would need hold buffers.
 proc loop_order {strip} {
   set strip [lsort -integer -index 0 $strip]
   set half [expr {[llength $strip] / 2}]
   set north [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
   set south [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
-  set order {}
+  set groups {}
+  set position 0
   foreach unit [concat $north $south] {
-    lappend order {*}[lindex $unit 2]
+    set clock [[[lindex $unit 2 0] findITerm CLK] getNet]
+    dict lappend groups $clock [list $position $unit]
+    incr position
+  }
+  set ranked {}
+  dict for {clock members} $groups {
+    set middle [lindex $members [expr {[llength $members] / 2}] 0]
+    lappend ranked [list $middle $members]
+  }
+  set order {}
+  foreach group [lsort -integer -index 0 $ranked] {
+    foreach member [lindex $group 1] {
+      lappend order {*}[lindex $member 1 2]
+    }
   }
   return $order
 }
