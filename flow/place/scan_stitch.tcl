@@ -310,7 +310,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set latch [add_cell $latch_master scan_lockup_$chain [center $last]]
     [$latch findITerm D] connect [[$last findITerm QN] getNet]
     [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
-    set latch_net [add_net scan_lockup_$chain]
+    # The net takes a name apart from the latch's, since Yosys and Icarus refuse
+    # a netlist in which an instance and a net share one.
+    set latch_net [add_net scan_lockup_out_$chain]
     [$latch findITerm Q] connect $latch_net
     set order [concat $order [list $latch] $reg_order]
   }
