@@ -98,3 +98,4 @@ Records
 - :doc:`r05_clock_tree_8_lanes`: the clock tree and global route at 8 lanes, with SRAM clock buffers, grouped chains and the shift-mode crossing exceptions.
 - :doc:`flow_checks`: the flow's own checks, each seen to fail on a bad input.
 - :doc:`r06_engine_paths`: r06, the engine's long paths closed in the RTL.
+- :doc:`r07_own_checks`: r07, the project's own checks on the 8-lane placed database, each also seen to fail.

@@ -15,7 +15,7 @@ not yet closed, and the clock tree, routing, GDS and the full sign-off run are s
 
 ## Targets and results
 
-Figures come from commit 320c196 (RTL) and the runs named; runs are recorded in [runs/](runs/index.rst).
+Figures come from the runs named, each with its RTL commit in [runs/](runs/index.rst); the bench figures are from commit 7051194.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -24,18 +24,18 @@ Figures come from commit 320c196 (RTL) and the runs named; runs are recorded in 
 | Burst cycles | at most 142 U + 800 = 13,296 | 12,998 | bench `workload` | met |
 | Line and branch coverage | at least 90% | passes (lines 99%, branches 98% at 16 lanes) | `signoff --only coverage` | met |
 | Mutants | signoff's bars | pass, 2 survivors listed | `signoff --only mutants` | met, survivors open |
-| Compute clock | 850 MHz at SS 0.63 V 100 C with OCV | WNS -142.2 ps, TNS -169.5 ns placed | r03 | open |
-| Placed cells | about 52,000 | 122,490 placed, 115,932 synthesized | r03 | estimate missed, see r02 |
+| Compute clock | 850 MHz at SS 0.63 V 100 C with OCV | WNS -45.1 ps, TNS -0.5 ns placed; -131 ps after the clock tree on the older RTL (r05) | r06 | open |
+| Placed cells | about 52,000 | 114,509 placed, 115,053 synthesized | r06 | estimate missed, see r02 |
 | Outline | 2:1, long edge south, 54% utilization | 273.2 x 136.6 um die, 54.02% | r03 | met |
 | Pins | south edge, neighbor order | all 258 in order | r03, `check_floorplan.py` | met |
-| Scan | 12 balanced chains | 876 to 877 flops each | r03 | met |
-| SLVT share | at most 25% of cells | not measured yet | | open |
-| Clock-gated flops | at least 90% | not measured on a netlist yet | | open |
-| Idle power | at most 15% of full load | not measured yet | | open |
-| Quarter-load power | at most 40% of full load | not measured yet | | open |
-| Operand isolation | under 2% of discarded products toggle | not measured yet | | open |
+| Scan | 12 balanced chains that shift | 876 to 877 flops each, all 12 shift in simulation | r03, r07 | met |
+| SLVT share | at most 25% of cells | 0.7% placed, 2.3% after the clock tree | r07, r05 | met so far, routed not measured |
+| Clock-gated flops | at least 90% | 97.6% of flops (placed) | r07 | met so far, routed not measured |
+| Idle power | at most 15% of full load | 8.4% at SS, 2.4% typical (placed, estimate) | r07 | routed not measured |
+| Quarter-load power | at most 40% of full load | 31.0% at SS, 27.2% typical (placed, estimate) | r07 | routed not measured |
+| Operand isolation | under 2% of discarded products toggle | 0.00% (RTL workload activity) | r07 | routed netlist not measured |
 | Static IR drop | within 2% per rail | not run yet | | open |
-| Hold at FF | no violation | not run yet | | open |
+| Hold at FF | no violation | met after hold repair at the clock tree, older RTL | r05 | routed not measured |
 | DRC, LVS, antennas | sign-off | not run yet | | open |
 
 ## Building and testing
