@@ -50,6 +50,10 @@ then form a filter job. The filter applies them to the 116 data symbols while th
    * - Register port
      - ``reg_port``, ``regs``
      - four-phase handshake across ``clk_reg`` and ``clk``, register file
+   * - Multipliers
+     - ``multiply``
+     - the lane and gain multipliers, each a module of its own so that synthesis times the shorter stages
+       around them against their own depth
    * - Wrappers
      - ``clock_gate``, ``sync_2ff``, ``reset_sync``
      - ICG, two-flop synchronizer, reset synchronizer
