@@ -74,10 +74,10 @@ taken with ideal clocks and is only a guide. Areas are standard cells without th
      - -158.3 (clock tree)
      - 20.0
      - 0
-     -
+     - 36,448 (first routing iteration)
 
    * - r06
-     - this commit
+     - 7051194
      - 8
      - detailed placement
      - 114,509

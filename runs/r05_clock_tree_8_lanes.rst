@@ -83,8 +83,27 @@ first stages' D pins in shift mode, as functional mode does for the whole
 crossing. Shift-mode hold then read +19.9 ps, and the early sign-off run passed
 with 12 exceptions.
 
+Detailed route
+--------------
+
+The ORFS detailed route step (``do-5_2_route``, 8 threads) was stopped early
+in its second iteration, after 48 minutes, because it held 36 GB of the 48 GB
+that the machine shares. The first iteration ended with 36,448 violations,
+most of them on M2::
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+   EOL                  0      0   2076      0    278      0    148      0      9
+   Metal Spacing       83      0    799      0    981      0    400      0     52
+   Recheck             18      0   7561      0   4287      0    783      0     46
+   Short                0      2   2874     71   1476      5    374     10     30
+   eolKeepOut           0      0  11682      0    936      0    569      0     36
+   [INFO DRT-0267] cpu time = 02:38:16, elapsed time = 00:21:41, memory = 31846.95 (MB), peak = 33560.85 (MB)
+
+The second iteration stood at 19,999 violations at 60%. A full detailed route
+of this size needs the machine to itself, or fewer threads.
+
 Not checked
 -----------
 
-No detailed routing was run, and functional mode was not timed after the tree;
-the figures above use the flow SDC unless stated.
+Functional mode was not timed after the tree, and the supply grid's vias were
+not held to the sign-off deck; the figures above use the flow SDC unless stated.
