@@ -99,3 +99,4 @@ Records
 - :doc:`flow_checks`: the flow's own checks, each seen to fail on a bad input.
 - :doc:`r06_engine_paths`: r06, the engine's long paths closed in the RTL.
 - :doc:`r07_own_checks`: r07, the project's own checks on the 8-lane placed database, each also seen to fail.
+- :doc:`mutant_survivors`: the survivors of the mutant draw and the tests they needed.

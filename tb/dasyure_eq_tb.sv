@@ -41,6 +41,8 @@ module dasyure_eq_tb;
   localparam int KIND_CLEAN = 6;    // no noise or interferer, so the error power falls below its floor
   localparam int KIND_SPARSE = 7;   // one derotated component strong, so the P rows drift far apart in exponent
   localparam int KIND_IDEAL = 8;    // the symbols alone on derotated phase 0 I, which the filter can fit exactly
+  localparam int KIND_IMPULSE = 9;  // one element at a time ahead of the midamble, so single rows of P collapse
+  localparam int KIND_PAIR = 10;    // rows of P left with two small values in the columns of one lane
 
   // PORTS
   logic        clk = 1'b0;
@@ -970,6 +972,29 @@ module dasyure_eq_tb;
                 words[s][12*f +: 12] = 12'($signed(words[s][12*f +: 12]) >>> 9);
         end
 
+        // Words 57 to 79 are cleared except one field in word 60 and in every fourth word from 64. Each
+        // regressor of updates 0 to 16 then holds a single element near full scale, which under PE = 31
+        // collapses that row of P to a few bits while its exponent stays large. Rows collapse at different
+        // updates, so their exponents stay far apart for the rest of the burst.
+        if (kind == KIND_IMPULSE) begin
+          for (int s = 57; s < 80; s++)
+            words[s] = '0;
+          words[60][11:0] = 12'(1840);
+          for (int k = 0; k < 4; k++)
+            words[64 + 4 * k][12 * k +: 12] = 12'(1840);
+        end
+
+        // Four fields in words 63 to 69, found with the model for m = 8 and PE = 31. Some row of P then keeps
+        // only two values of 7 bits, in columns c and c + 8, which one lane computes in both halves of the row.
+        if (kind == KIND_PAIR) begin
+          for (int s = 57; s < 80; s++)
+            words[s] = '0;
+          words[63][35:24] = 12'(1900);
+          words[67][23:12] = 12'(700);
+          words[68][35:24] = 12'(1500);
+          words[69][23:12] = 12'(-2020);
+        end
+
         // Symbol s is placed where derotation by s mod 4 brings it to phase 0 I.
         if (kind == KIND_IDEAL) begin
           int amplitude;
@@ -1614,6 +1639,12 @@ module dasyure_eq_tb;
     reg_write(REG_CFG0, cfg_word(4, 128, 31, 1'b1));
     send_scenario(3'd2, link_scenario(20.0, 99.0, 1, 0.3), KIND_IDEAL);
     wait_done("crafted bursts");
+
+    // rows of P collapsed to a few bits under the largest initial exponent
+    reg_write(REG_CFG1, cfg_word(8, 128, 31, 1'b0));
+    send(3'd1, KIND_IMPULSE);
+    send(3'd3, KIND_PAIR);
+    wait_done("collapsed rows");
 
     // enable cleared inside a burst: it finishes, the next waits
     source_gap_percent = 70;
