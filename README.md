@@ -10,8 +10,9 @@ a 200 MHz register port. The block has one level, so its flat timing is the sign
 
 Placed layout of run r03: P SRAMs in the north corners, window SRAM pairs in the south corners, pins between them.
 
-**Status: not signed off.** The RTL and its bench are complete at LANES = 8 and the design is placed. Timing is
-not yet closed, and the clock tree, routing, GDS and the full sign-off run are still to come.
+**Status: not signed off.** The RTL and its bench are complete at LANES = 8, and the placed design is within 5%
+of the clock period (r06). The clock tree and global route have run on the earlier RTL (r05). Detailed routing,
+GDS, the hand-off views and the whole sign-off run are still to come, so the RTL is not frozen yet.
 
 ## Targets and results
 
@@ -22,8 +23,8 @@ Figures come from the runs named, each with its RTL commit in [runs/](runs/index
 | LLRs bit-exact with the model | every burst of every run | 12 of 12 bench runs pass | bench | met |
 | Update latency | at most U = 88 cycles (8 lanes) | 88 | bench `workload` | met |
 | Burst cycles | at most 142 U + 800 = 13,296 | 12,998 | bench `workload` | met |
-| Line and branch coverage | at least 90% | passes (lines 99%, branches 98% at 16 lanes) | `signoff --only coverage` | met |
-| Mutants | signoff's bars | pass, 2 survivors listed | `signoff --only mutants` | met, survivors open |
+| Line and branch coverage | at least 90% | passes in CI | `signoff --only coverage` | met |
+| Mutants | signoff's bars | pass; of 4 survivors one is caught by a new test, one is open, two cannot reach a port | `signoff --only mutants`, [survivors](runs/mutant_survivors.rst) | met, one survivor open |
 | Compute clock | 850 MHz at SS 0.63 V 100 C with OCV | WNS -45.1 ps, TNS -0.5 ns placed; -131 ps after the clock tree on the older RTL (r05) | r06 | open |
 | Placed cells | about 52,000 | 114,509 placed, 115,053 synthesized | r06 | estimate missed, see r02 |
 | Outline | 2:1, long edge south, 54% utilization | 273.2 x 136.6 um die, 54.02% | r03 | met |
