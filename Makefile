@@ -83,16 +83,20 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
 	$(ORFS) do-cts
 	touch $@
 
-$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
-	$(ORFS) do-route
+$(STAMPS)/global_route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
+	$(ORFS) do-5_1_grt
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/global_route.done
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
 	$(ORFS) do-finish
 	touch $@
 
-.PHONY: synth floorplan place cts route final
-synth floorplan place cts route final: %: $(STAMPS)/%.done
+.PHONY: synth floorplan place cts global_route route final
+synth floorplan place cts global_route route final: %: $(STAMPS)/%.done
 
 # CI FLOW
 # Synthesis through global placement with scan stitched, then the flow's own

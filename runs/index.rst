@@ -87,6 +87,17 @@ taken with ideal clocks and is only a guide. Areas are standard cells without th
      -
      -
      -
+   * - r08
+     - 7051194
+     - 8
+     - global route
+     - 122,418
+     - 15,718
+     - +8.7 (flow SDC)
+     - 0.0
+     - 15.3
+     - 0
+     -
 
 Records
 =======
@@ -99,4 +110,5 @@ Records
 - :doc:`flow_checks`: the flow's own checks, each seen to fail on a bad input.
 - :doc:`r06_engine_paths`: r06, the engine's long paths closed in the RTL.
 - :doc:`r07_own_checks`: r07, the project's own checks on the 8-lane placed database, each also seen to fail.
+- :doc:`r08_clock_tree_global_route`: r08, the clock tree and global route of the r06 RTL, which meet setup and hold, and the SRAM clock buffers moved to the SRAM pins.
 - :doc:`mutant_survivors`: the survivors of the mutant draw and the tests they needed.

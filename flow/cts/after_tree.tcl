@@ -1,8 +1,9 @@
 # SRAM CLOCK PINS
 # Each SRAM gets a copy of the leaf buffer that clocks its partner, driven from
-# the same net and placed beside it, so that it sees the register tree's
-# latency without loading that leaf. Where the partner's clock comes straight
-# from a clock gate or the port, the SRAM shares its net.
+# the same net, so that it sees the register tree's latency without loading
+# that leaf. Where the partner's clock comes straight from a clock gate or the
+# port, the SRAM shares its net. The copy sits at the SRAM's clock pin, because
+# beside the leaf it drove up to 165 ps of clock slew at TT into the pin.
 set block [ord::get_db_block]
 dict for {sram flop} $::sram_clock_partner {
   set leaf [[[$block findInst $flop] findITerm CLK] getNet]
@@ -15,7 +16,8 @@ dict for {sram flop} $::sram_clock_partner {
   }
   set name sram_clock_[string map {/ _} [file dirname $sram]]
   set buffer [odb::dbInst_create $block [$driver getMaster] $name]
-  $buffer setLocation {*}[$driver getLocation]
+  set pin_box [lindex [$clock_pin getGeometries] 0 1]
+  $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
@@ -27,7 +29,7 @@ dict for {sram flop} $::sram_clock_partner {
     }
   }
   $clock_pin connect $net
-  puts "SRAM $sram: clocked by $name beside [$driver getName]"
+  puts "SRAM $sram: clocked by $name, a copy of [$driver getName]"
 }
 
 # CONSTRAINTS
