@@ -11,8 +11,9 @@ a 200 MHz register port. The block has one level, so its flat timing is the sign
 Placed layout of run r03: P SRAMs in the north corners, window SRAM pairs in the south corners, pins between them.
 
 **Status: not signed off.** The RTL and its bench are complete at LANES = 8, and the placed design is within 5%
-of the clock period (r06). The clock tree and global route have run on the earlier RTL (r05). Detailed routing,
-GDS, the hand-off views and the whole sign-off run are still to come, so the RTL is not frozen yet.
+of the clock period (r06). After the clock tree and global route it meets setup at SS and hold at FF with no
+overflow (r08). Detailed routing, GDS, the ECO stage, the hand-off views and the whole sign-off run are still to
+come, so the RTL is not frozen yet.
 
 ## Targets and results
 
@@ -25,18 +26,18 @@ Figures come from the runs named, each with its RTL commit in [runs/](runs/index
 | Burst cycles | at most 142 U + 800 = 13,296 | 12,998 | bench `workload` | met |
 | Line and branch coverage | at least 90% | passes in CI | `signoff --only coverage` | met |
 | Mutants | signoff's bars | pass; of 4 survivors one is caught by a new test, one is open, two cannot reach a port | `signoff --only mutants`, [survivors](runs/mutant_survivors.rst) | met, one survivor open |
-| Compute clock | 850 MHz at SS 0.63 V 100 C with OCV | WNS -45.1 ps, TNS -0.5 ns placed; -131 ps after the clock tree on the older RTL (r05) | r06 | open |
-| Placed cells | about 52,000 | 114,509 placed, 115,053 synthesized | r06 | estimate missed, see r02 |
+| Compute clock | 850 MHz at SS 0.63 V 100 C with OCV | WNS +8.7 ps, TNS 0 after clock tree and global route (placed: -45.1 ps) | r08, r06 | met at global route, not signed off |
+| Placed cells | about 52,000 | 122,418 after global route, 115,053 synthesized | r08, r06 | estimate missed, see r02 |
 | Outline | 2:1, long edge south, 54% utilization | 273.2 x 136.6 um die, 54.02% | r03 | met |
 | Pins | south edge, neighbor order | all 258 in order | r03, `check_floorplan.py` | met |
 | Scan | 12 balanced chains that shift | 876 to 877 flops each, all 12 shift in simulation | r03, r07 | met |
-| SLVT share | at most 25% of cells | 0.7% placed, 2.3% after the clock tree | r07, r05 | met so far, routed not measured |
+| SLVT share | at most 25% of cells | 0.7% placed, 0.9% after global route | r07, r08 | met so far, routed not measured |
 | Clock-gated flops | at least 90% | 97.6% of flops (placed) | r07 | met so far, routed not measured |
 | Idle power | at most 15% of full load | 8.4% at SS, 2.4% typical (placed, estimate) | r07 | routed not measured |
 | Quarter-load power | at most 40% of full load | 31.0% at SS, 27.2% typical (placed, estimate) | r07 | routed not measured |
 | Operand isolation | under 2% of discarded products toggle | 0.00% (RTL workload activity) | r07 | routed netlist not measured |
 | Static IR drop | within 2% per rail | not run yet | | open |
-| Hold at FF | no violation | met after hold repair at the clock tree, older RTL | r05 | routed not measured |
+| Hold at FF | no violation | +15.3 ps after global route | r08 | met at global route, not signed off |
 | DRC, LVS, antennas | sign-off | not run yet | | open |
 
 ## Building and testing
