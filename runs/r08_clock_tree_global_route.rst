@@ -15,6 +15,8 @@ partner's leaf buffer. The second places that buffer at the SRAM's clock pin, wh
 
 .. image:: img/r08_layout.png
 
+The layout after the clock tree (``4_cts.odb``): lanes and gain unit in blue and red, the filter in magenta.
+
 Figures
 -------
 

@@ -7,10 +7,12 @@ gui::fit
 
 # LAYOUT
 gui::set_display_controls "*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Heat Maps/*" visible false
+gui::set_display_controls "Tracks/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
 save_image -resolution $resolution $out_dir/layout.png
 
 # PLACEMENT DENSITY

@@ -6,9 +6,9 @@ midamble and on decisions over the data symbols, and sends 6-bit LLRs scaled by 
 to the channel decoder. It is one flat ASAP7 hard macro (`dasyure_eq`) with six SRAMs, clocked at 850 MHz, with
 a 200 MHz register port. The block has one level, so its flat timing is the sign-off run itself.
 
-<img src="runs/img/r03_layout.png" width="480" alt="Placed layout, run r03">
+<img src="runs/img/r08_layout.png" width="480" alt="Layout after the clock tree, run r08">
 
-Placed layout of run r03: P SRAMs in the north corners, window SRAM pairs in the south corners, pins between them.
+Layout after the clock tree, run r08: P SRAMs in the north corners, window SRAM pairs in the south corners, pins between them.
 
 **Status: not signed off.** The RTL and its bench are complete at LANES = 8, and the placed design is within 5%
 of the clock period (r06). After the clock tree and global route it meets setup at SS and hold at FF with no
