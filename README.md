@@ -50,7 +50,8 @@ Verilator 5.046, Icarus Verilog, KLayout, and the `signoff` command, which is th
 |---|---|
 | `make ci` | the CI test: function checks (lock, design, bench, coverage, mutants), the model self-check, the flow through global placement with its own checks, and `signoff run --early` on the placed database |
 | `make model` | the reference model's self-check |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages; each starts from the previous stage's database and runs again only when its inputs' content changes |
+| `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `final` | the flow stages; each starts from the previous stage's database and runs again only when its inputs' content changes |
+| `make checks` | the project's own checks on the final database (scan shift, reset unknowns, power ratios, gating and SLVT share, operand isolation); `make checks-bad-inputs` shows each failing on a bad input |
 
 `.ci/run` installs what is missing and runs `make ci`.
 
