@@ -92,11 +92,26 @@ $(STAMPS)/route.done: $(STAMPS)/global_route.done
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
-	$(ORFS) do-finish
+	$(ORFS) do-finish do-gds
 	touch $@
 
-.PHONY: synth floorplan place cts global_route route final
-synth floorplan place cts global_route route final: %: $(STAMPS)/%.done
+# ECO
+# The ECO works on a copy of the final database in a flow variant of its own,
+# and the flow's last steps then report it and write its GDS.
+ECO_RESULTS := $(FLOW_BUILD)/results/asap7/dasyure_eq/eco
+
+$(eval $(call hash_stamp,eco,$(STAMPS)/final.hash,flow/eco/eco.tcl))
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/final.done
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_route.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	touch $@
+
+.PHONY: synth floorplan place cts global_route route final eco
+synth floorplan place cts global_route route final eco: %: $(STAMPS)/%.done
 
 # CI FLOW
 # Synthesis through global placement with scan stitched, then the flow's own
@@ -131,6 +146,17 @@ FORCE:
 model:
 	bash tests/model/run.sh
 
+# SIGN-OFF
+# The whole run from a clean checkout: the flow to GDS, the ECO, the sign-off
+# command over every check, mode and corner, and the project's own checks on
+# the ECO's database. Both verdicts are printed before make stops on either.
+.PHONY: signoff
+signoff: $(STAMPS)/eco.done
+	status=0; \
+	signoff run signoff/dasyure_eq.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
 # CI
 # Function checks with mutants and coverage, the model self-check, the flow
 # through global placement with its own checks, and the early sign-off run
@@ -150,8 +176,8 @@ ci-early: $(STAMPS)/global_place.done
 # CHECK_ODB, and POWER_SPEF= with a placed one estimates its parasitics.
 CHECKS_WORK   := build/checks
 CHECK_THREADS ?= 4
-CHECK_ODB     ?= $(RESULTS)/6_final.odb
-POWER_SPEF    ?= $(RESULTS)/6_final.spef
+CHECK_ODB     ?= $(ECO_RESULTS)/6_final.odb
+POWER_SPEF    ?= $(ECO_RESULTS)/6_final.spef
 SYNTH_NETLIST ?= $(RESULTS)/1_2_yosys.v
 
 .PHONY: checks check-scan check-reset-x check-power check-gating check-isolation
@@ -173,6 +199,8 @@ check-gating:
 
 check-isolation:
 	$(PYTHON_EXE) scripts/checks/operand_isolation.py --work $(CHECKS_WORK)/isolation --threads $(CHECK_THREADS)
+	$(PYTHON_EXE) scripts/checks/operand_isolation.py --odb $(CHECK_ODB) --work $(CHECKS_WORK)/isolation_netlist \
+	  --threads $(CHECK_THREADS)
 
 # CHECKS ON BAD INPUTS
 # Each check is run once on an input made wrong on purpose, and this target
@@ -187,6 +215,11 @@ checks-bad-inputs:
 	$(PYTHON_EXE) tests/checks/replace_text.py rtl/lane.sv $(BAD)/lane.sv ".enable(ctrl.op_b | rst)," ".enable(1'b1),"
 	! $(PYTHON_EXE) scripts/checks/operand_isolation.py --work $(BAD)/isolation --threads $(CHECK_THREADS) \
 	  --replace rtl/lane.sv=$(BAD)/lane.sv
+	CHECK_ODB=$(CHECK_ODB) BAD_ODB=$(BAD)/open_operand.odb openroad -no_splash -no_init -exit tests/checks/open_operand_gates.tcl
+	! $(PYTHON_EXE) scripts/checks/operand_isolation.py --odb $(BAD)/open_operand.odb --work $(BAD)/isolation_netlist \
+	  --threads $(CHECK_THREADS) > $(BAD)/isolation_netlist.out
+	cat $(BAD)/isolation_netlist.out
+	grep -q "^PENDING: operand_isolation" $(BAD)/isolation_netlist.out
 	CHECK_ODB=$(CHECK_ODB) BAD_ODB=$(BAD)/ungated.odb openroad -no_splash -no_init -exit tests/checks/ungated_database.tcl
 	! CHECK_ODB=$(BAD)/ungated.odb timeout 600 openroad -no_splash -no_init -exit scripts/checks/clock_gating.tcl
 	CHECK_ODB=$(CHECK_ODB) BAD_ODB=$(BAD)/slvt.odb openroad -no_splash -no_init -exit tests/checks/slvt_database.tcl
@@ -195,3 +228,80 @@ checks-bad-inputs:
 	$(PYTHON_EXE) scripts/checks/scan_shift.py --odb $(CHECK_ODB) --work $(CHECKS_WORK)/scan
 	$(PYTHON_EXE) tests/checks/cut_scan_chain.py $(CHECKS_WORK)/scan/netlist.v $(BAD)/cut_netlist.v
 	! $(PYTHON_EXE) scripts/checks/scan_shift.py --odb $(CHECK_ODB) --work $(BAD)/scan --netlist $(BAD)/cut_netlist.v
+
+# HAND-OFF VIEWS
+# The views for the modem's top level, written from the final database into
+# build/views. Each session runs again only when the content of its inputs
+# changes, and one runs at a time. Another database is given by VIEWS_ODB and
+# VIEWS_GDS. VIEWS_PARASITICS=estimate takes the parasitics of a database
+# without detailed routes from its global routes.
+VIEWS            ?= build/views
+VIEWS_WORK       ?= build/views_work
+VIEWS_ODB        ?= $(RESULTS)/6_final.odb
+VIEWS_GDS        ?= $(RESULTS)/6_final.gds
+VIEWS_PARASITICS ?= extract
+VIEWS_THREADS    ?= 4
+VIEWS_STAMPS     := $(VIEWS_WORK)/stamps
+VIEWS_LOGS       := $(VIEWS_WORK)/logs
+VIEWS_VARS       := $(VIEWS_WORK)/objects/asap7/dasyure_eq/base/vars.tcl
+VIEWS_SESSION     = FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(VIEWS_VARS) VIEWS=$(VIEWS) VIEWS_ODB=$(VIEWS_ODB) \
+  VIEWS_PARASITICS=$(VIEWS_PARASITICS) VIEWS_MODEL_SDC=$(VIEWS_WORK)/model.sdc \
+  timeout 3600 openroad -threads $(VIEWS_THREADS) -no_init -no_splash -exit
+
+.PHONY: views
+views: $(addprefix $(VIEWS)/dasyure_eq,.lef _pins.txt .v _ss.lib _ff.lib _ss.spef _ff.spef .sdc .gds)
+.NOTPARALLEL: views
+
+# $(call views_stamp,NAME,PREREQUISITE,INPUTS,EXTRA TEXT), as hash_stamp above
+define views_stamp
+$(VIEWS_STAMPS)/$(1).hash: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$(4)'; cat $$(filter-out FORCE,$$^) $(3); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "views $(1): inputs changed"; fi
+endef
+
+# $(call views_run,SCRIPT,OUTPUTS,ENVIRONMENT)
+# A failed or empty output is removed, so that the next run starts it again.
+define views_run
+@mkdir -p $(VIEWS) $(VIEWS_LOGS)
+rm -f $(2)
+$(3) $(VIEWS_SESSION) flow/views/$(1).tcl > $(VIEWS_LOGS)/$(notdir $(firstword $(2))).log 2>&1 \
+  $(foreach file,$(2),&& test -s $(file)) \
+  || { tail -20 $(VIEWS_LOGS)/$(notdir $(firstword $(2))).log; rm -f $(2); exit 1; }
+endef
+
+$(VIEWS_VARS): flow/config.mk $(wildcard flow/*.mk)
+	$(ORFS) WORK_HOME=$(abspath $(VIEWS_WORK)) vars > /dev/null
+
+# The models read a copy of the SDC without set_driving_cell, whose delay write_timing_model adds into every arc.
+$(VIEWS_WORK)/model.sdc: constraints/dasyure_eq.sdc constraints/derates.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell /d' constraints/dasyure_eq.sdc > $@.new
+	! grep -n set_driving_cell $@.new
+	cp constraints/derates.sdc $(@D)/derates.sdc
+	mv $@.new $@
+
+$(eval $(call views_stamp,database,$(VIEWS_ODB)))
+$(eval $(call views_stamp,abstract,$(VIEWS_STAMPS)/database.hash,flow/views/abstract.tcl))
+$(eval $(call views_stamp,netlist,$(VIEWS_STAMPS)/database.hash $(VIEWS_VARS),flow/views/netlist.tcl))
+$(foreach corner,ss ff,$(eval $(call views_stamp,$(corner),$(VIEWS_STAMPS)/database.hash $(VIEWS_VARS) $(VIEWS_WORK)/model.sdc,\
+  flow/views/timing.tcl flow/parasitics.tcl constraints/derates.sdc /opt/signoff/sdc.tcl,$(VIEWS_PARASITICS))))
+$(eval $(call views_stamp,constraints,$(VIEWS)/dasyure_eq_ss.spef $(VIEWS)/dasyure_eq_ff.spef $(VIEWS_VARS),\
+  flow/views/constraints.tcl $(SDC) /opt/signoff/sdc.tcl))
+
+$(VIEWS)/dasyure_eq.lef $(VIEWS)/dasyure_eq_pins.txt &: $(VIEWS_STAMPS)/abstract.hash
+	$(call views_run,abstract,$(VIEWS)/dasyure_eq.lef $(VIEWS)/dasyure_eq_pins.txt)
+
+$(VIEWS)/dasyure_eq.v: $(VIEWS_STAMPS)/netlist.hash
+	$(call views_run,netlist,$@)
+
+$(VIEWS)/dasyure_eq_%.lib $(VIEWS)/dasyure_eq_%.spef: $(VIEWS_STAMPS)/%.hash
+	$(call views_run,timing,$(VIEWS)/dasyure_eq_$*.lib $(VIEWS)/dasyure_eq_$*.spef,VIEWS_CORNER=$*)
+
+$(VIEWS)/dasyure_eq.sdc: $(VIEWS_STAMPS)/constraints.hash
+	$(call views_run,constraints,$@)
+
+$(VIEWS)/dasyure_eq.gds: $(VIEWS_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+	test -s $@
