@@ -19,10 +19,15 @@ the ports.
        row; first mismatch in burst 33, beat 0, LLR 15 got -8, expected -9.
    * - 10
      - ``dasyure_pkg.sv``: bit 0 of a leading-one tree node stuck at 1 in lane 6's keep stage
-     - still survives. An impulse burst (``KIND_IMPULSE``, a single regressor element at a time, so one P row
-       collapses per update) caught it in one draft with another link seed, but not in the bench as it stands.
-       The model places the node at bit lengths 20 to 23, which random link data reaches in about 5 bursts of 8.
-       A second impulse burst or locating the node in the mutated netlist is the next step.
+     - caught. The node is the one at level 2 over the lowest eight bits of the tree, in the bit length that
+       sets the reach of the lane's first column, column 6. It turns bit lengths 4 and 6 into 5 and 7. That
+       shows only when column 6 alone sets the row's bit length and the new exponent is not clamped at 0, and
+       the value then saturates. A burst found with the model (``KIND_RESIDUE`` in ``test=config``, context 1,
+       m = 8, PE = 31) keeps only phase 1 I of word 72 in words 57 to 79. Update 11 then leaves row 6 with the
+       rounding residue of 256 M(6, 6) less km(6) pm(6) in column 6 alone, 10 (4 bits) at amplitude 1541 and
+       46 (6 bits) at -1456. A quiet link in the other words (30 dB, no interferer, level 0.1) carries the
+       change to the LLRs. First mismatch in burst 34, beat 0, LLR 1 got -3, expected -1. The second burst
+       fails as well.
    * - 23
      - ``update_ctrl.sv``: a constant bit of the P SRAM enable inverted outside the run state
      - not observable. It adds reads, never writes, and only while the engine clock runs. Every use of P SRAM
@@ -34,5 +39,7 @@ the ports.
        wrong value only while its bank is being written, that bank is never the one read, and row 15 is
        normalized last, so the final value is right.
 
-The two new burst kinds run in ``test=config``, which stays at 2.7 s. The bench is still twelve runs, about
-12 s of simulation together.
+The three new burst kinds run in ``test=config``, which now takes 3.0 s. The bench is still twelve runs, about
+12.4 s of simulation together. On the same RTL and draw the mutants check then catches 29 of 30 mutants over all
+modules and 19 of 20 in control logic, with three more proved equivalent, in 241 s. Survivors 23 and 96 remain,
+and neither can reach a port.

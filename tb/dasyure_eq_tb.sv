@@ -43,6 +43,7 @@ module dasyure_eq_tb;
   localparam int KIND_IDEAL = 8;    // the symbols alone on derotated phase 0 I, which the filter can fit exactly
   localparam int KIND_IMPULSE = 9;  // one element at a time ahead of the midamble, so single rows of P collapse
   localparam int KIND_PAIR = 10;    // rows of P left with two small values in the columns of one lane
+  localparam int KIND_RESIDUE = 11; // row 6 of P left with a rounding residue of 4 or 6 bits in column 6
 
   // PORTS
   logic        clk = 1'b0;
@@ -193,6 +194,7 @@ module dasyure_eq_tb;
   scenario_t   store_scenario [MAX_BURSTS];
   bit [25:0]   store_code [MAX_BURSTS];
   int          store_variant [MAX_BURSTS];
+  int          store_amplitude [MAX_BURSTS];    // field of a residue burst
   int          sparse_count = 0;
   burst_cfg_t  store_cfg [MAX_BURSTS];
   bit          store_carried [MAX_BURSTS];
@@ -995,6 +997,16 @@ module dasyure_eq_tb;
           words[69][23:12] = 12'(-2020);
         end
 
+        // Only phase 1 I of word 72 is left in words 57 to 79. Update 11 has it as element 6 alone while row 6
+        // still holds its initial exponent, so the new row 6 is a single value in column 6, the rounding residue
+        // of 256 M(6, 6) less the aligned km(6) pm(6). The amplitudes used leave 4 or 6 bits there, so that
+        // column 6 alone sets the row's shift amount at a short even bit length.
+        if (kind == KIND_RESIDUE) begin
+          for (int s = 57; s < 80; s++)
+            words[s] = '0;
+          words[72][35:24] = 12'(store_amplitude[id]);
+        end
+
         // Symbol s is placed where derotation by s mod 4 brings it to phase 0 I.
         if (kind == KIND_IDEAL) begin
           int amplitude;
@@ -1024,6 +1036,13 @@ module dasyure_eq_tb;
 
   task automatic send_scenario(bit [2:0] tag, scenario_t sc, int kind = KIND_LINK);
     last_sent = new_burst(tag, sc, shadow_code[tag[0]], kind);
+    source_queue.push_back(last_sent);
+  endtask
+
+  // A quiet link keeps the weight of element 6 leaning on the collapsed row of P for most of the burst.
+  task automatic send_residue(bit [2:0] tag, int amplitude);
+    last_sent = new_burst(tag, link_scenario(30.0, 99.0, 2, 0.1), shadow_code[tag[0]], KIND_RESIDUE);
+    store_amplitude[last_sent] = amplitude;
     source_queue.push_back(last_sent);
   endtask
 
@@ -1644,6 +1663,10 @@ module dasyure_eq_tb;
     reg_write(REG_CFG1, cfg_word(8, 128, 31, 1'b0));
     send(3'd1, KIND_IMPULSE);
     send(3'd3, KIND_PAIR);
+
+    // The two amplitudes and the quiet link were picked by a model scan over all amplitudes and 64 link seeds.
+    send_residue(3'd1, 1541);
+    send_residue(3'd3, -1456);
     wait_done("collapsed rows");
 
     // enable cleared inside a burst: it finishes, the next waits
