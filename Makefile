@@ -180,8 +180,13 @@ CHECK_ODB     ?= $(ECO_RESULTS)/6_final.odb
 POWER_SPEF    ?= $(ECO_RESULTS)/6_final.spef
 SYNTH_NETLIST ?= $(RESULTS)/1_2_yosys.v
 
-.PHONY: checks check-scan check-reset-x check-power check-gating check-isolation
-checks: check-gating check-reset-x check-isolation check-scan check-power
+.PHONY: checks check-floorplan check-scan check-reset-x check-power check-gating check-isolation
+checks: check-floorplan check-gating check-reset-x check-isolation check-scan check-power
+
+check-floorplan:
+	$(ORFS) vars > /dev/null
+	openroad -python -no_splash -exit scripts/flow/check_floorplan.py $(CHECK_ODB) \
+	  $(RESULTS)/1_synth.odb flow/pin_order.txt $(FLOW_VARS) 2>&1 | grep -v "^swig"
 
 check-scan:
 	$(PYTHON_EXE) scripts/checks/scan_shift.py --odb $(CHECK_ODB) --work $(CHECKS_WORK)/scan
@@ -303,5 +308,6 @@ $(VIEWS)/dasyure_eq.sdc: $(VIEWS_STAMPS)/constraints.hash
 
 $(VIEWS)/dasyure_eq.gds: $(VIEWS_GDS)
 	@mkdir -p $(@D)
-	cp $< $@
-	test -s $@
+	cp $< $@.new
+	test -s $@.new
+	mv $@.new $@

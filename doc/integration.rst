@@ -38,7 +38,7 @@ power is an estimate until the memories of the product replace them.
 Placement at the top
 ====================
 
-The macro is 273.24 um by 136.62 um, long edge south. Every signal pin sits on the south edge in the order of
+The macro is 274.86 um by 137.43 um, long edge south. Every signal pin sits on the south edge in the order of
 the neighbors' port lists. From west to east come the sample input, the clocks and resets, the register port,
 the scan ports and the LLR output. The
 top should place the sample source and the channel decoder south of the macro. Nothing is routed over the

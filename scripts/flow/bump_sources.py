@@ -5,12 +5,12 @@ import sys
 # by half a pitch in both directions. Each lands on the nearest M9 strap of its
 # net and feeds it over 12 um, taken as three points 6 um apart.
 PITCH = 50.0
-HEIGHT = 136.62
+HEIGHT = 137.43
 STRAP_PITCH = 20.0
 STRAP_END = {"VDD": 255.08, "VSS": 265.08}
 FIRST_STRAP = {"VDD": 15.08, "VSS": 5.08}
 FIRST_BUMP = {"VDD": (15.0, 18.0), "VSS": (40.0, 43.0)}
-WIDTH = 273.24
+WIDTH = 274.86
 
 
 def straps(net):
