@@ -242,8 +242,8 @@ checks-bad-inputs:
 # without detailed routes from its global routes.
 VIEWS            ?= build/views
 VIEWS_WORK       ?= build/views_work
-VIEWS_ODB        ?= $(RESULTS)/6_final.odb
-VIEWS_GDS        ?= $(RESULTS)/6_final.gds
+VIEWS_ODB        ?= $(ECO_RESULTS)/6_final.odb
+VIEWS_GDS        ?= $(ECO_RESULTS)/6_final.gds
 VIEWS_PARASITICS ?= extract
 VIEWS_THREADS    ?= 4
 VIEWS_STAMPS     := $(VIEWS_WORK)/stamps

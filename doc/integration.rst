@@ -32,7 +32,8 @@ Views
      - the placed pin order, west to east
 
 The timing models are written from constraints without a driving cell on the ports, so the top adds its own
-driver's delay once. The SRAMs are the kit's example memories, and every figure that depends on their timing or
+driver's delay once. They include the block's 5% derates (10% on the SRAMs), so the top must not derate the
+macro's arcs again. The area in the models is the standard-cell area, not the macro's outline. The SRAMs are the kit's example memories, and every figure that depends on their timing or
 power is an estimate until the memories of the product replace them.
 
 Placement at the top

@@ -14,8 +14,10 @@ dict for {sram flop} $::sram_clock_partner {
     puts "SRAM $sram: clocked from [$leaf getName]"
     continue
   }
+  # The buffer and its net take different names, since a net named like an
+  # instance is not legal Verilog and gets no parasitics from a SPEF.
   set name sram_clock_[string map {/ _} [file dirname $sram]]
-  set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+  set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_buffer]
   set pin_box [lindex [$clock_pin getGeometries] 0 1]
   $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
@@ -29,7 +31,7 @@ dict for {sram flop} $::sram_clock_partner {
     }
   }
   $clock_pin connect $net
-  puts "SRAM $sram: clocked by $name, a copy of [$driver getName]"
+  puts "SRAM $sram: clocked by ${name}_buffer, a copy of [$driver getName]"
 }
 
 # CONSTRAINTS
