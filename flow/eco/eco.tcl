@@ -27,7 +27,7 @@ set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"]
 proc slow_clock_drivers {} {
   global clock_slew_limit_ps typical sram_clocks
   set drivers {}
-  foreach pin [concat [all_registers -clock_pins] $sram_clocks] {
+  foreach pin [lsort -unique [concat [all_registers -clock_pins] $sram_clocks]] {
     set worst 0.0
     foreach vertex [$pin vertices] {
       foreach edge {rise fall} {
@@ -35,9 +35,9 @@ proc slow_clock_drivers {} {
       }
     }
     if {$worst > $clock_slew_limit_ps} {
-      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-      puts "clock pin [get_full_name $pin] at [format %.1f $worst] ps, driven by [get_full_name $driver]"
-      lappend drivers [get_full_name $driver]
+      set driver [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
+      puts "clock pin [get_full_name $pin] at [format %.1f $worst] ps, driven by [$driver getName]"
+      lappend drivers $driver
     }
   }
   return [lsort -unique $drivers]
@@ -45,9 +45,10 @@ proc slow_clock_drivers {} {
 
 proc report_state {label} {
   puts "ECO $label"
-  report_worst_slack -max -corner slow -digits 1
+  report_worst_slack -max -digits 1
   report_tns -digits 1
-  report_worst_slack -min -corner fast -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
@@ -61,24 +62,30 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-
 # CLOCK LEAF BUFFERS
+# The wires stay as they are, so the swaps need only a new extraction, and the
+# repairs below then see the new clock arrivals.
 set larger [dict create \
   BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
   BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L]
-foreach name [slow_clock_drivers] {
-  set inst [$block findInst $name]
+foreach inst [slow_clock_drivers] {
   set master [[$inst getMaster] getName]
   if {![dict exists $larger $master]} {
-    puts "ECO: no larger clock buffer for $name ($master)"
+    puts "ECO: no larger clock buffer for [$inst getName] ($master)"
     continue
   }
-  replace_cell $name [dict get $larger $master]
+  $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
 }
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_routed.spef
+foreach corner {slow fast typical} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_routed.spef
+}
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
 
 # TIMING
 repair_design_helper
