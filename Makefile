@@ -100,13 +100,15 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
 # and the flow's last steps then report it and write its GDS.
 ECO_RESULTS := $(FLOW_BUILD)/results/asap7/dasyure_eq/eco
 
-$(eval $(call hash_stamp,eco,$(STAMPS)/final.hash,flow/eco/eco.tcl))
+# The first round moves clock arrivals, and the second repairs timing on them.
+$(eval $(call hash_stamp,eco,$(STAMPS)/final.hash,$(wildcard flow/eco/*.tcl)))
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/final.done
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_route.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco/clock.tcl RUN_LOG_NAME_STEM=6_0_eco_clock
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco/timing.tcl RUN_LOG_NAME_STEM=6_0_eco_timing
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	touch $@
 
@@ -150,10 +152,13 @@ model:
 # The whole run from a clean checkout: the flow to GDS, the ECO, the sign-off
 # command over every check, mode and corner, and the project's own checks on
 # the ECO's database. Both verdicts are printed before make stops on either.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff
 signoff: $(STAMPS)/eco.done
 	status=0; \
-	signoff run signoff/dasyure_eq.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/dasyure_eq.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 

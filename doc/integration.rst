@@ -77,4 +77,6 @@ Test
 Scan runs at 100 MHz on 12 chains of 876 or 877 flops, ``scan_en`` high. A chain may invert, since the kit's
 scan flop has only an inverted output. The scan shift check prints each chain's polarity, and the pattern
 generator must take it from there. The ``clk_reg``
-flops sit at the end of chain 11 behind a lockup latch. The reset synchronizers are not scanned.
+flops sit at the end of chain 11 behind a lockup latch. The reset synchronizers are not scanned. The paths
+between ``clk`` and ``clk_reg`` are timed only as asynchronous crossings, so a capture must pulse one clock at a
+time.

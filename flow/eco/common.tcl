@@ -1,0 +1,133 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# CORNERS
+# The typical corner is loaded beside the flow's two because the clock pin
+# slew limit applies at typical.
+set ::env(CORNERS) "slow fast typical"
+set ::env(TYPICAL_LIB_FILES) "$::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)"
+load_design $eco_input.odb $eco_input.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+define_process_corner -ext_model_index 0 X
+
+proc extract {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner {slow fast typical} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}
+
+# CLOCK PIN SLEW
+set clock_slew_limit_ps 55.0
+set typical [sta::find_scenes typical]
+set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+
+proc slow_clock_drivers {} {
+  global clock_slew_limit_ps typical sram_clocks
+  set drivers {}
+  foreach pin [lsort -unique [concat [all_registers -clock_pins] $sram_clocks]] {
+    set worst 0.0
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set worst [expr {max($worst, [$vertex slew_scenes_string $edge $typical max 0 2])}]
+      }
+    }
+    if {$worst > $clock_slew_limit_ps} {
+      set driver [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
+      puts "clock pin [get_full_name $pin] at [format %.1f $worst] ps, driven by [$driver getName]"
+      lappend drivers $driver
+    }
+  }
+  return [lsort -unique $drivers]
+}
+
+proc report_state {label} {
+  puts "ECO $label"
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+proc placement_key {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# SNAPSHOT
+# Each instance's master and place are kept, so that only the cells that an
+# ECO round adds, resizes or moves lose their wires. The edits then run inside
+# an incremental global route, which follows every net they change.
+proc start_edits {} {
+  global before
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [placement_key $inst]
+  }
+  remove_fillers
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+}
+
+proc touched_insts {} {
+  global before
+  set touched {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [placement_key $inst]} {
+      lappend touched $inst
+    }
+  }
+  return $touched
+}
+
+# PLACEMENT AND ROUTING
+# Cells that the round did not touch are locked, so only new and resized cells
+# move. Nets of every added, resized or moved cell, and the nets given, lose
+# their wires and are routed again.
+proc finish_edits {nets} {
+  set block [ord::get_db_block]
+  set touched [dict create]
+  foreach inst [touched_insts] {
+    dict set touched [$inst getName] 1
+  }
+  puts "ECO: [dict size $touched] instances added or changed"
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $touched [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  foreach inst [touched_insts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+  }
+  set rerouted 0
+  foreach net [lsort -unique $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+  puts "ECO: $rerouted nets routed again"
+  global_route -end_incremental
+  if {$rerouted > 0} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+  }
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+}

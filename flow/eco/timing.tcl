@@ -1,0 +1,19 @@
+set eco_input 5_eco_clock
+source [file join [file dirname [info script]] common.tcl]
+extract eco_clock
+report_state "before the timing round"
+start_edits
+
+# REPAIR
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+finish_edits {}
+
+extract eco_final
+report_state "after"
+slow_clock_drivers
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
