@@ -470,6 +470,14 @@ standard-cell area plus macro area (5,921 um2 for the six SRAMs) is 54% of it, a
   window SRAM.
 - The clock enters at the south centre. SRAM clock pins are moved off the macro tree onto the register tree.
 
+RTL freeze
+==========
+
+The RTL is frozen as it stands at commit 7051194. Its synthesized netlist (r09) holds
+115,050 cells with 14,016.7 um2 of standard cells. With the six SRAMs (5,921.2 um2) at 54% this gives a core
+of 272.70 by 135.27 um (36,888 um2, 54.05%) and a die of 274.86 by 137.43 um, 37,774 um2. From here on an RTL
+change needs a reason from a report, a review or a failing test, and its run record gives that reason.
+
 Verification
 ============
 

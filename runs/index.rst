@@ -98,6 +98,17 @@ taken with ideal clocks and is only a guide. Areas are standard cells without th
      - 15.3
      - 0
      -
+   * - r09
+     - 7051194
+     - 8
+     - GDS, whole sign-off run
+     - 126,095
+     - 15,718
+     - +4.9
+     - 0.0
+     - +5.1 (shift mode -280.5)
+     - 0
+     - 0 router, 6 deck markers
 
 Records
 =======
@@ -112,3 +123,4 @@ Records
 - :doc:`r07_own_checks`: r07, the project's own checks on the 8-lane placed database, each also seen to fail.
 - :doc:`r08_clock_tree_global_route`: r08, the clock tree and global route of the r06 RTL, which meet setup and hold, and the SRAM clock buffers moved to the SRAM pins.
 - :doc:`mutant_survivors`: the survivors of the mutant draw and the tests they needed.
+- :doc:`r09_first_full_pass`: r09, the first routed database and GDS, and its first whole sign-off run.

@@ -6,39 +6,47 @@ midamble and on decisions over the data symbols, and sends 6-bit LLRs scaled by 
 to the channel decoder. It is one flat ASAP7 hard macro (`dasyure_eq`) with six SRAMs, clocked at 850 MHz, with
 a 200 MHz register port. The block has one level, so its flat timing is the sign-off run itself.
 
-<img src="runs/img/r08_layout.png" width="480" alt="Layout after the clock tree, run r08">
+<img src="runs/img/r09_layout.png" width="480" alt="Routed layout, run r09">
 
-Layout after the clock tree, run r08: P SRAMs in the north corners, window SRAM pairs in the south corners, pins between them.
+Routed layout, run r09: P SRAMs in the north corners, window SRAM pairs in the south corners, pins between them.
 
-**Status: not signed off.** The RTL and its bench are complete at LANES = 8, and the placed design is within 5%
-of the clock period (r06). After the clock tree and global route it meets setup at SS and hold at FF with no
-overflow (r08). Detailed routing, GDS, the ECO stage, the hand-off views and the whole sign-off run are still to
-come, so the RTL is not frozen yet.
+**Status: not signed off.** The RTL is frozen (commit 7051194, die 274.86 x 137.43 um, 37,774 um2 at 54%
+utilization). The first full pass (r09) routed the block with no router violation and wrote its GDS. Its
+whole sign-off run passed 22 checks and failed IR drop, one DRC rule, port skew, one clock pin slew,
+scan-enable slew and shift-mode hold. The ECO stage (r10) addresses the timing items; IR drop and the DRC
+rule need a change of the power grid, which is open. Each miss is listed in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the runs named, each with its RTL commit in [runs/](runs/index.rst); the bench figures are from commit 7051194.
+Figures come from the runs named, each with its RTL commit in [runs/](runs/index.rst).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| LLRs bit-exact with the model | every burst of every run | 12 of 12 bench runs pass | bench | met |
+| LLRs bit-exact with the model | every burst of every run | 12 of 12 bench runs pass, on RTL and on both netlists | bench, r09 gatesim | met |
 | Update latency | at most U = 88 cycles (8 lanes) | 88 | bench `workload` | met |
 | Burst cycles | at most 142 U + 800 = 13,296 | 12,998 | bench `workload` | met |
-| Line and branch coverage | at least 90% | passes in CI | `signoff --only coverage` | met |
-| Mutants | signoff's bars | pass; of 4 survivors one is caught by a new test, one is open, two cannot reach a port | `signoff --only mutants`, [survivors](runs/mutant_survivors.rst) | met, one survivor open |
-| Compute clock | 850 MHz at SS 0.63 V 100 C with OCV | WNS +8.7 ps, TNS 0 after clock tree and global route (placed: -45.1 ps) | r08, r06 | met at global route, not signed off |
-| Placed cells | about 52,000 | 122,418 after global route, 115,053 synthesized | r08, r06 | estimate missed, see r02 |
-| Outline | 2:1, long edge south, 54% utilization | 273.2 x 136.6 um die, 54.02% | r03 | met |
-| Pins | south edge, neighbor order | all 258 in order | r03, `check_floorplan.py` | met |
-| Scan | 12 balanced chains that shift | 876 to 877 flops each, all 12 shift in simulation | r03, r07 | met |
-| SLVT share | at most 25% of cells | 0.7% placed, 0.9% after global route | r07, r08 | met so far, routed not measured |
-| Clock-gated flops | at least 90% | 97.6% of flops (placed) | r07 | met so far, routed not measured |
-| Idle power | at most 15% of full load | 8.4% at SS, 2.4% typical (placed, estimate) | r07 | routed not measured |
-| Quarter-load power | at most 40% of full load | 31.0% at SS, 27.2% typical (placed, estimate) | r07 | routed not measured |
-| Operand isolation | under 2% of discarded products toggle | 0.00% (RTL workload activity) | r07 | routed netlist not measured |
-| Static IR drop | within 2% per rail | not run yet | | open |
-| Hold at FF | no violation | +15.3 ps after global route | r08 | met at global route, not signed off |
-| DRC, LVS, antennas | sign-off | not run yet | | open |
+| Line and branch coverage | at least 90% | 99.2% lines, 97.9% branches, in CI | `signoff --only coverage` | met |
+| Mutants | signoff's bars | 29 of 30 and 19 of 20 caught; 2 survivors cannot reach a port | `signoff --only mutants`, [survivors](runs/mutant_survivors.rst) | met |
+| Compute clock | 850 MHz at SS 0.63 V 100 C with OCV | setup WNS +4.9 ps, TNS 0 (sign-off, routed) | r09 | met |
+| Hold | no violation at any corner | +5.1 ps functional; -280.5 ps in shift mode | r09 | shift mode missed, see r10 |
+| Port skew | port registers within 5% of the period of the mean | 95.0 ps at SS, 213 of 247 over | r09 | missed, see r10 |
+| Clock pin slew | at most 60 ps at typical | 60.6 ps, 2 pins over | r09 | missed, see r10 |
+| Slew | Liberty limits | 97 scan-enable pins up to 361 ps (320) | r09 | missed, see r10 |
+| Placed cells | about 52,000 | 126,095 routed (3,671 taps, 6 SRAMs), 115,050 synthesized | r09 | estimate missed, see r02 |
+| Outline | 2:1, long edge south, 54% utilization | 274.86 x 137.43 um die, 54.05% | r09 | met |
+| Pins | south edge, neighbor order | all 258 in order | r09 own checks | met |
+| Scan | 12 balanced chains that shift | 899 to 900 flops each, all 12 shift | r09 own checks | met |
+| SLVT share | at most 25% of cells | 0.84% routed | r09 own checks | met |
+| Clock-gated flops | at least 90% | 97.69% routed | r09 own checks | met |
+| Idle power | at most 15% of full load | 11.01% at SS, 5.73% typical (routed, SPEF) | r09 own checks | met |
+| Quarter-load power | at most 40% of full load | 32.74% at SS, 29.40% typical (routed, SPEF) | r09 own checks | met |
+| Operand isolation | under 2% of discarded products toggle | 0.00% on RTL and routed netlist | r09 own checks | met |
+| Static IR drop | within 2% per rail | VDD 2.90%, VSS 4.61% at the integration notes' bumps | r09 | missed, grid change open |
+| Routing, LVS, antennas | sign-off | 0 router violations, LVS pass, no antenna rules in the kit | r09 | met |
+| DRC | no class beyond a stock block's | 6 markers of M6.W.2 over the SRAMs, on 79 of 392 windows | r09 | missed, grid change open |
+
+Power and IR figures rest on typical-only SRAM models and the specification's SRAM power, so they are
+estimates.
 
 ## Building and testing
 
@@ -50,8 +58,11 @@ Verilator 5.046, Icarus Verilog, KLayout, and the `signoff` command, which is th
 |---|---|
 | `make ci` | the CI test: function checks (lock, design, bench, coverage, mutants), the model self-check, the flow through global placement with its own checks, and `signoff run --early` on the placed database |
 | `make model` | the reference model's self-check |
-| `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `final` | the flow stages; each starts from the previous stage's database and runs again only when its inputs' content changes |
-| `make checks` | the project's own checks on the final database (scan shift, reset unknowns, power ratios, gating and SLVT share, operand isolation); `make checks-bad-inputs` shows each failing on a bad input |
+| `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `final` | the flow stages to GDS; each starts from the previous stage's database and runs again only when its inputs' content changes |
+| `make eco` | the ECO stage on the routed database: clock arrivals first, then slew, setup and hold, in a flow variant of its own |
+| `make views` | the hand-off views (GDS, LEF, SS and FF Liberty, scan netlist, SPEF, SDC, pin order) in `build/views` |
+| `make checks` | the project's own checks on the final database (floorplan and pins, scan shift, reset unknowns, power ratios, gating and SLVT share, operand isolation); `make checks-bad-inputs` shows each failing on a bad input |
+| `make signoff` | everything from a clean checkout: the flow, the ECO, `signoff run signoff/dasyure_eq.toml` in every mode at every corner, and `make checks`. Its parts took about four and a half hours together on 8 threads in r09 and r10, with 38 GB at the peak. It has not yet run in one go from a clean checkout |
 
 `.ci/run` installs what is missing and runs `make ci`.
 
@@ -59,12 +70,12 @@ Verilator 5.046, Icarus Verilog, KLayout, and the `signoff` command, which is th
 
 | Path | Contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `rtl/` | the RTL, one module per file |
 | `model/`, `tests/model/` | the bit-exact reference model and its self-check |
 | `tb/` | the self-checking top-level bench and the SRAM simulation models |
-| `constraints/` | the SDC for both modes |
-| `flow/` | the flow configuration and its Tcl hooks, the pin order |
+| `constraints/` | the SDC for both modes, and the shift mode's own exception |
+| `flow/` | the flow configuration, its Tcl hooks, the ECO rounds, the view scripts and the pin order |
 | `scripts/` | the flow's own checks and the project's own sign-off scripts |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | the table of runs and their records |
