@@ -109,6 +109,17 @@ taken with ideal clocks and is only a guide. Areas are standard cells without th
      - +5.1 (shift mode -280.5)
      - 0
      - 0 router, 6 deck markers
+   * - r10
+     - 7051194
+     - 8
+     - ECO stopped in detailed route
+     -
+     -
+     -
+     -
+     -
+     -
+     - 1,336,811 at 40% of the first pass
 
 Records
 =======
@@ -124,3 +135,4 @@ Records
 - :doc:`r08_clock_tree_global_route`: r08, the clock tree and global route of the r06 RTL, which meet setup and hold, and the SRAM clock buffers moved to the SRAM pins.
 - :doc:`mutant_survivors`: the survivors of the mutant draw and the tests they needed.
 - :doc:`r09_first_full_pass`: r09, the first routed database and GDS, and its first whole sign-off run.
+- :doc:`r10_eco_attempt`: r10, the first ECO attempt on the routed database, stopped in its detailed route.

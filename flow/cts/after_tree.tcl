@@ -41,6 +41,12 @@ read_sdc $::env(DASYURE_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
+# PORT REGISTERS
+# The edit leaves the placement parasitics stale, so they are estimated again
+# before the repair.
+source [file join [file dirname [info script]] port_registers.tcl]
+estimate_parasitics -placement
+
 # REPAIR
 repair_timing_helper
 detailed_placement

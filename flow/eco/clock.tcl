@@ -5,143 +5,8 @@ report_state "before the clock round"
 start_edits
 
 # PORT REGISTERS
-# The tree builder balanced the branch of ungated registers, which holds the
-# port registers, to the latest branch through a chain of delay buffers, so
-# they are clocked well after the mean of all registers. Buffers are taken off
-# the end of that chain until the port registers' mean arrival meets the mean
-# of all registers, which the port budgets count from. The scan ports are left
-# out, since the chains end all over the tree and their budgets are the
-# tester's.
-proc port_registers {} {
-  set block [ord::get_db_block]
-  set found [dict create]
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL" || [string match scan_* [$bterm getName]]} {
-      continue
-    }
-    set queue [list [$bterm getNet]]
-    set seen [dict create]
-    while {[llength $queue]} {
-      set net [lindex $queue 0]
-      set queue [lrange $queue 1 end]
-      if {[dict exists $seen [$net getName]] || [$net getSigType] eq "CLOCK"} {
-        continue
-      }
-      dict set seen [$net getName] 1
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
-          continue
-        }
-        if {[$inst findITerm CLK] ne "NULL"} {
-          if {[[$iterm getMTerm] getName] ni {CLK SE}} {
-            dict set found [$inst getName] [$inst findITerm CLK]
-          }
-          continue
-        }
-        set toward [expr {[$bterm getIoType] eq "INPUT" ? "isOutputSignal" : "isInputSignal"}]
-        if {[$iterm $toward]} {
-          continue
-        }
-        foreach other [$inst getITerms] {
-          if {[$other $toward] && [$other getNet] ne "NULL"} {
-            lappend queue [$other getNet]
-          }
-        }
-      }
-    }
-  }
-  return $found
-}
-
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-set clock_pins [all_registers -clock_pins -clock clk]
-set all_mean [mean_arrival $clock_pins]
-set port_names [port_registers]
-set port_pins {}
-foreach pin $clock_pins {
-  if {[dict exists $port_names [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
-    lappend port_pins $pin
-  }
-}
-set port_mean [mean_arrival $port_pins]
-puts "ECO: [llength $port_pins] port registers on clk at [format %.1f $port_mean] ps, all registers at [format %.1f $all_mean] ps"
-
-proc input_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return $iterm
-    }
-  }
-}
-
-proc input_net {inst} {
-  return [[input_iterm $inst] getNet]
-}
-
-proc driver_cell {pin} {
-  return [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-}
-
-proc clock_input {cell} {
-  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-    if {[string match */A [get_full_name $pin]] || [string match */CLK [get_full_name $pin]]} {
-      return $pin
-    }
-  }
-}
-
-proc is_delay_buffer {cell} {
-  return [expr {[llength $cell] == 1 && [string match delaybuf_* [get_full_name $cell]]}]
-}
-
-# The chain is followed up from a port register's clock pin. The cell below
-# its first delay buffer is the branch root, and the chain goes on through
-# delay buffers with a single load.
-set cell [driver_cell [lindex $port_pins 0]]
-while {![is_delay_buffer [driver_cell [clock_input $cell]]]} {
-  set cell [driver_cell [clock_input $cell]]
-}
-set branch_root $cell
-set chain {}
-set cell [driver_cell [clock_input $branch_root]]
-while {[is_delay_buffer $cell]} {
-  set output [get_pins -of_objects $cell -filter "direction == output"]
-  if {[llength [get_pins -of_objects [get_nets -of_objects $output]]] != 2} {
-    break
-  }
-  lappend chain $cell
-  set cell [driver_cell [clock_input $cell]]
-}
-
-set tail_arrival [get_property [clock_input $branch_root] arrival_max_rise]
-set head_arrival [get_property [clock_input [lindex $chain end]] arrival_max_rise]
-set step [expr {($tail_arrival - $head_arrival) / [llength $chain]}]
-set remove [expr {min([llength $chain], max(0, round(($port_mean - $all_mean) / $step)))}]
-puts "ECO: branch [get_full_name $branch_root] behind [llength $chain] delay buffers of [format %.1f $step] ps, $remove taken out"
-set moved_nets {}
-if {$remove > 0} {
-  set source [input_net [sta::sta_to_db_inst [lindex $chain [expr {$remove - 1}]]]]
-  set root_input [input_iterm [sta::sta_to_db_inst $branch_root]]
-  $root_input disconnect
-  $root_input connect $source
-  foreach cell [lrange $chain 0 [expr {$remove - 1}]] {
-    set inst [sta::sta_to_db_inst $cell]
-    set net [[$inst getFirstOutput] getNet]
-    odb::dbInst_destroy $inst
-    if {[llength [$net getITerms]] == 0} {
-      odb::dbNet_destroy $net
-    }
-  }
-  lappend moved_nets $source
-}
+source [file join [file dirname [info script]] .. cts port_registers.tcl]
+set moved_nets $port_moved_nets
 
 # CLOCK LEAF BUFFERS
 set larger [dict create \
