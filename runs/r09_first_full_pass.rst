@@ -132,6 +132,13 @@ Quarter-load power, SS and typical     32.74%, 29.40%         at most 40%
 The power ratios are standard-cell power from the routed netlist with its SPEF and the bench's activity.
 At full load the standard cells take 17.8 mW at SS and 21.3 mW at typical. Every own check passed, in 43 min.
 
+Hand-off views
+--------------
+
+``make views`` with ``VIEWS_ODB`` and ``VIEWS_GDS`` set to this database wrote every view in 5 min 26 s,
+the first time from a routed database with extracted parasitics. The SS model's ``clk`` to ``llr_valid``
+delay at the smallest load is 605.0 ps, the FF model's 352.5 ps.
+
 Before and after
 ----------------
 

@@ -12,9 +12,11 @@ Routed layout, run r09: P SRAMs in the north corners, window SRAM pairs in the s
 
 **Status: not signed off.** The RTL is frozen (commit 7051194, die 274.86 x 137.43 um, 37,774 um2 at 54%
 utilization). The first full pass (r09) routed the block with no router violation and wrote its GDS. Its
-whole sign-off run passed 22 checks and failed IR drop, one DRC rule, port skew, one clock pin slew,
-scan-enable slew and shift-mode hold. The ECO stage (r10) addresses the timing items; IR drop and the DRC
-rule need a change of the power grid, which is open. Each miss is listed in `signoff/pending`.
+whole sign-off run failed IR drop, one DRC rule, port skew, one clock pin slew and scan-enable slew; the
+shift-mode hold and unread-input failures were constraint and configuration faults and pass since. The first
+ECO attempt (r10) stopped in its detailed route, so the port skew and slew fixes moved into the tree and
+global route stages, which are not yet routed. IR drop and the DRC rule need a change of the power grid.
+Each miss is listed in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -28,10 +30,10 @@ Figures come from the runs named, each with its RTL commit in [runs/](runs/index
 | Line and branch coverage | at least 90% | 99.2% lines, 97.9% branches, in CI | `signoff --only coverage` | met |
 | Mutants | signoff's bars | 29 of 30 and 19 of 20 caught; 2 survivors cannot reach a port | `signoff --only mutants`, [survivors](runs/mutant_survivors.rst) | met |
 | Compute clock | 850 MHz at SS 0.63 V 100 C with OCV | setup WNS +4.9 ps, TNS 0 (sign-off, routed) | r09 | met |
-| Hold | no violation at any corner | +5.1 ps functional; -280.5 ps in shift mode | r09 | shift mode missed, see r10 |
-| Port skew | port registers within 5% of the period of the mean | 95.0 ps at SS, 213 of 247 over | r09 | missed, see r10 |
-| Clock pin slew | at most 60 ps at typical | 60.6 ps, 2 pins over | r09 | missed, see r10 |
-| Slew | Liberty limits | 97 scan-enable pins up to 361 ps (320) | r09 | missed, see r10 |
+| Hold | no violation at any corner | +5.1 ps functional; shift mode -280.5 ps before its exception, met after | r09 | met |
+| Port skew | port registers within 5% of the period of the mean | 95.0 ps at SS, 213 of 247 over | r09 | missed; tree step fix not yet routed |
+| Clock pin slew | at most 60 ps at typical | 60.6 ps, 2 pins over | r09 | missed; ECO fix does not route yet (r10) |
+| Slew | Liberty limits | 97 scan-enable pins up to 361 ps (320) | r09 | missed; global route margin not yet routed |
 | Placed cells | about 52,000 | 126,095 routed (3,671 taps, 6 SRAMs), 115,050 synthesized | r09 | estimate missed, see r02 |
 | Outline | 2:1, long edge south, 54% utilization | 274.86 x 137.43 um die, 54.05% | r09 | met |
 | Pins | south edge, neighbor order | all 258 in order | r09 own checks | met |
@@ -59,7 +61,7 @@ Verilator 5.046, Icarus Verilog, KLayout, and the `signoff` command, which is th
 | `make ci` | the CI test: function checks (lock, design, bench, coverage, mutants), the model self-check, the flow through global placement with its own checks, and `signoff run --early` on the placed database |
 | `make model` | the reference model's self-check |
 | `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `final` | the flow stages to GDS; each starts from the previous stage's database and runs again only when its inputs' content changes |
-| `make eco` | the ECO stage on the routed database: clock arrivals first, then slew, setup and hold, in a flow variant of its own |
+| `make eco` | the ECO stage on the routed database: clock arrivals first, then slew, setup and hold, in a flow variant of its own. Its detailed route does not yet work on a routed database (r10) |
 | `make views` | the hand-off views (GDS, LEF, SS and FF Liberty, scan netlist, SPEF, SDC, pin order) in `build/views` |
 | `make checks` | the project's own checks on the final database (floorplan and pins, scan shift, reset unknowns, power ratios, gating and SLVT share, operand isolation); `make checks-bad-inputs` shows each failing on a bad input |
 | `make signoff` | everything from a clean checkout: the flow, the ECO, `signoff run signoff/dasyure_eq.toml` in every mode at every corner, and `make checks`. Its parts took about four and a half hours together on 8 threads in r09 and r10, with 38 GB at the peak. It has not yet run in one go from a clean checkout |
