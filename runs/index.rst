@@ -121,6 +121,9 @@ taken with ideal clocks and is only a guide. Areas are standard cells without th
      -
      - 1,336,811 at 40% of the first pass
 
+``signoff.csv`` holds the main figures of the last recorded sign-off run. It is written by
+``signoff run signoff/dasyure_eq.toml --record`` (r09, second run) and is not edited by hand.
+
 Records
 =======
 

@@ -77,6 +77,11 @@ routing, LVS, parasitics, corners, power, sdc, constrained, exceptions and goals
 workload is 43.8 mW at typical. The DRC deck ran on 79 of the die's 392 windows, so the other windows are
 not yet checked.
 
+A second whole run on the same database, after the configuration fixes below (unread inputs listed, the
+shift-mode exception), ended with 24 checks passed and ``ir``, ``drc``, ``clocks`` and ``electrical`` failed,
+with the same figures as above. Structure and slack (42 of 42 items) pass. It ran with ``--record`` and wrote
+``runs/signoff.csv``, which the ``record`` check compares later runs with.
+
 Diagnosis
 ---------
 
