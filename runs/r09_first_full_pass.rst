@@ -101,14 +101,23 @@ Diagnosis
 - **Scan enable slew.** The scan enable tree reaches 97 SE pins in the lanes at up to 361 ps against the
   320 ps Liberty limit, with extracted wires. The flow's repair had seen the global route's estimate. The
   ECO's second round repairs it with extracted parasitics.
-- **IR drop.** The drop is highest at the south-west window SRAM on VSS and beside the south row of the
-  ungated register branch on VDD. The bumps of the integration notes leave VSS without a row in the south
-  15% of the block, and the grid below M7 has only the stacked vias at each M7 strap. This needs a grid
-  change (M5 or M6 straps where the analysis shows the drop), which reruns the flow from the floorplan. It
-  is not done in this run.
+- **IR drop.** The maps below are drawn from sign-off's own drop report (``scripts/flow/ir_map.py``, the
+  worst drop in each 2 um bin, blue for none and red for the net's worst). Both nets drop most in the
+  standard cells of the channels beside the west SRAMs, between the window pair and along the P SRAM's
+  east side, where the cells' rails reach few M7 straps. VSS also has no bump row of the integration
+  notes over the south 15% of the block. This needs a grid change (M7 straps, or M5 and M6 straps, in
+  those channels), which reruns the flow from the floorplan. It is not done in this run.
 - **M6 width.** The six markers lie over the SRAMs, where the SRAM grid's stacked via from M5 to M8 lands
   a pad as tall as the M8 strap on M6. The fix is in the grid script (a cut limit on that connection), which
   also reruns the flow from the floorplan. It is not done in this run.
+
+.. image:: img/r09_ir_vdd.png
+
+VDD drop, 20.3 mV at worst (2.90%).
+
+.. image:: img/r09_ir_vss.png
+
+VSS drop, 32.3 mV at worst (4.61%).
 
 The flow's own drop analysis, at the flow's default activity (156 mW at SS), reads 84.5 mV on VDD and
 68.9 mV on VSS, with every M9 strap fed. Its map shows the same pattern as the sign-off figures, with the
