@@ -120,6 +120,17 @@ taken with ideal clocks and is only a guide. Areas are standard cells without th
      -
      -
      - 1,336,811 at 40% of the first pass
+   * - r11
+     - 7051194
+     - 8
+     - GDS, timing sign-off checks
+     - 125,772
+     -
+     - +13.5
+     - 0.0
+     - +1.6
+     - 0
+     - 0 router
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run. It is written by
 ``signoff run signoff/dasyure_eq.toml --record`` (r09, second run) and is not edited by hand.
@@ -139,3 +150,4 @@ Records
 - :doc:`mutant_survivors`: the survivors of the mutant draw and the tests they needed.
 - :doc:`r09_first_full_pass`: r09, the first routed database and GDS, and its first whole sign-off run.
 - :doc:`r10_eco_attempt`: r10, the first ECO attempt on the routed database, stopped in its detailed route.
+- :doc:`r11_tree_fixes`: r11, the port register step in the tree stage and the slew margin at the global route, routed and timed.

@@ -11,12 +11,12 @@ a 200 MHz register port. The block has one level, so its flat timing is the sign
 Routed layout, run r09: P SRAMs in the north corners, window SRAM pairs in the south corners, pins between them.
 
 **Status: not signed off.** The RTL is frozen (commit 7051194, die 274.86 x 137.43 um, 37,774 um2 at 54%
-utilization). The first full pass (r09) routed the block with no router violation and wrote its GDS. Its
-whole sign-off run failed IR drop, one DRC rule, port skew, one clock pin slew and scan-enable slew; the
-shift-mode hold and unread-input failures were constraint and configuration faults and pass since. The first
-ECO attempt (r10) stopped in its detailed route, so the port skew and slew fixes moved into the tree and
-global route stages, which are not yet routed. IR drop and the DRC rule need a change of the power grid.
-Each miss is listed in `signoff/pending` with its figure.
+utilization). The first full pass (r09) routed the block with no router violation and wrote its GDS, and its
+whole sign-off run passes 24 checks. It fails IR drop and one DRC rule, which need a change of the power
+grid, and port skew and scan-enable slew. The first ECO attempt (r10) stopped in its detailed route, so those
+fixes moved into the tree and global route stages; the routed result (r11) meets the clock pin slew and
+misses port skew by 1.8 ps and scan-enable slew by 2.3%. Each miss is listed in `signoff/pending` with its
+figure. The layout picture and the whole sign-off figures are from r09, the current flow's from r11.
 
 ## Targets and results
 
@@ -29,11 +29,11 @@ Figures come from the runs named, each with its RTL commit in [runs/](runs/index
 | Burst cycles | at most 142 U + 800 = 13,296 | 12,998 | bench `workload` | met |
 | Line and branch coverage | at least 90% | 99.2% lines, 97.9% branches, in CI | `signoff --only coverage` | met |
 | Mutants | signoff's bars | 29 of 30 and 19 of 20 caught; 2 survivors cannot reach a port | `signoff --only mutants`, [survivors](runs/mutant_survivors.rst) | met |
-| Compute clock | 850 MHz at SS 0.63 V 100 C with OCV | setup WNS +4.9 ps, TNS 0 (sign-off, routed) | r09 | met |
-| Hold | no violation at any corner | +5.1 ps functional; shift mode -280.5 ps before its exception, met after | r09 | met |
-| Port skew | port registers within 5% of the period of the mean | 95.0 ps at SS, 213 of 247 over | r09 | missed; tree step fix not yet routed |
-| Clock pin slew | at most 60 ps at typical | 60.6 ps, 2 pins over | r09 | missed; ECO fix does not route yet (r10) |
-| Slew | Liberty limits | 97 scan-enable pins up to 361 ps (320) | r09 | missed; global route margin not yet routed |
+| Compute clock | 850 MHz at SS 0.63 V 100 C with OCV | setup WNS +13.5 ps, TNS 0 (sign-off, routed) | r11 | met |
+| Hold | no violation at any corner | +1.6 ps (sign-off, routed); shift mode -280.5 ps in r09 before its exception | r11 | met |
+| Port skew | port registers within 5% of the period of the mean | 60.6 ps at SS against 58.8, 1 of 247 over (r09: 95.0 ps, 213 over) | r11 | missed by 1.8 ps |
+| Clock pin slew | at most 60 ps at typical | within the limit (r09: 60.6 ps, 2 pins over) | r11 | met |
+| Slew | Liberty limits | 21 scan-enable pins up to 327 ps against 320 (r09: 97 up to 361) | r11 | missed |
 | Placed cells | about 52,000 | 126,095 routed (3,671 taps, 6 SRAMs), 115,050 synthesized | r09 | estimate missed, see r02 |
 | Outline | 2:1, long edge south, 54% utilization | 274.86 x 137.43 um die, 54.05% | r09 | met |
 | Pins | south edge, neighbor order | all 258 in order | r09 own checks | met |
