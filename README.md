@@ -64,7 +64,7 @@ Verilator 5.046, Icarus Verilog, KLayout, and the `signoff` command, which is th
 | `make eco` | the ECO stage on the routed database: clock arrivals first, then slew, setup and hold, in a flow variant of its own. Its detailed route does not yet work on a routed database (r10) |
 | `make views` | the hand-off views (GDS, LEF, SS and FF Liberty, scan netlist, SPEF, SDC, pin order) in `build/views` |
 | `make checks` | the project's own checks on the final database (floorplan and pins, scan shift, reset unknowns, power ratios, gating and SLVT share, operand isolation); `make checks-bad-inputs` shows each failing on a bad input |
-| `make signoff` | everything from a clean checkout: the flow, the ECO, `signoff run signoff/dasyure_eq.toml` in every mode at every corner, and `make checks`. Its parts took about four and a half hours together on 8 threads in r09 and r10, with 38 GB at the peak. It has not yet run in one go from a clean checkout |
+| `make signoff` | everything from a clean checkout: the flow, `signoff run signoff/dasyure_eq.toml` in every mode at every corner, and `make checks`. The ECO is left out until its detailed route works (r10). Its parts took about four and a half hours together on 8 threads in r09 and r10, with 38 GB at the peak. It has not yet run in one go from a clean checkout |
 
 `.ci/run` installs what is missing and runs `make ci`.
 
