@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 104000                     # ceiling: twice the planned 52,000 placed cells
+cells = 104000                     # size setting: synthesis may reach 1.5 times this
 
 [timing]
 max_delay_ns = 1.176               # crossings and asynchronous inputs, one compute period
@@ -67,3 +67,8 @@ max = 0
 figure = "update_cycles_over_bound"
 value = "bench_update_cycles - (512 / bench_lanes + 24)"
 max = 0
+
+# outline frozen at RTL freeze: 274.86 x 137.43 um, 54% of the core at the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 37800
