@@ -79,8 +79,17 @@ $(STAMPS)/place.done: $(STAMPS)/global_place.done
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
+# The tree is reported at typical for clock pin slew and at SS for port skew.
+TREE_REPORT = FLOW_VARS=$(FLOW_VARS) TREE_ODB=$(RESULTS)/4_cts.odb DASYURE_SDC=constraints/dasyure_eq.sdc \
+  LAYER_PARASITICS_FILE=flow/parasitics.tcl DASYURE_DERATES=constraints/derates.sdc \
+  openroad -threads $(NUM_CORES) -no_init -no_splash -exit flow/cts/report_tree.tcl
+
 $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
 	$(ORFS) do-cts
+	$(ORFS) vars > /dev/null
+	TREE_CORNER=TT TREE_LIBS=TC_NLDM_LIB_FILES $(TREE_REPORT) > $(FLOW_BUILD)/logs/asap7/dasyure_eq/base/4_2_tree_tt.log
+	TREE_CORNER=SS TREE_LIBS=WC_NLDM_LIB_FILES $(TREE_REPORT) > $(FLOW_BUILD)/logs/asap7/dasyure_eq/base/4_2_tree_ss.log
+	grep -h "^Clock pin slew\|^Port skew\|^  " $(FLOW_BUILD)/logs/asap7/dasyure_eq/base/4_2_tree_*.log
 	touch $@
 
 $(STAMPS)/global_route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
@@ -150,18 +159,18 @@ model:
 
 # SIGN-OFF
 # The whole run from a clean checkout: the flow to GDS, the ECO, the sign-off
-# command over every check, mode and corner, and the project's own checks on
-# the ECO's database. Both verdicts are printed before make stops on either.
+# command over every check, mode and corner, the project's own checks and the
+# hand-off views, all on the ECO's database. Every verdict is printed before
+# make stops on any.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 
-# The ECO's detailed route does not yet work on a routed database (r10), so
-# the run judges the flow's own final database until it does.
 .PHONY: signoff
-signoff: $(STAMPS)/final.done
+signoff: $(STAMPS)/eco.done
 	status=0; \
 	signoff run signoff/dasyure_eq.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
 # CI
@@ -183,8 +192,8 @@ ci-early: $(STAMPS)/global_place.done
 # CHECK_ODB, and POWER_SPEF= with a placed one estimates its parasitics.
 CHECKS_WORK   := build/checks
 CHECK_THREADS ?= 4
-CHECK_ODB     ?= $(RESULTS)/6_final.odb
-POWER_SPEF    ?= $(RESULTS)/6_final.spef
+CHECK_ODB     ?= $(ECO_RESULTS)/6_final.odb
+POWER_SPEF    ?= $(ECO_RESULTS)/6_final.spef
 SYNTH_NETLIST ?= $(RESULTS)/1_2_yosys.v
 
 .PHONY: checks check-floorplan check-scan check-reset-x check-power check-gating check-isolation
@@ -249,8 +258,8 @@ checks-bad-inputs:
 # without detailed routes from its global routes.
 VIEWS            ?= build/views
 VIEWS_WORK       ?= build/views_work
-VIEWS_ODB        ?= $(RESULTS)/6_final.odb
-VIEWS_GDS        ?= $(RESULTS)/6_final.gds
+VIEWS_ODB        ?= $(ECO_RESULTS)/6_final.odb
+VIEWS_GDS        ?= $(ECO_RESULTS)/6_final.gds
 VIEWS_PARASITICS ?= extract
 VIEWS_THREADS    ?= 4
 VIEWS_STAMPS     := $(VIEWS_WORK)/stamps

@@ -2,58 +2,11 @@
 # port registers, to the latest branch through a chain of delay buffers, so
 # they are clocked well after the mean of all registers. Buffers are taken off
 # the end of that chain until the furthest port register is nearest the mean
-# of all registers, which the port budgets count from. The scan ports are left
-# out, since the chains end all over the tree and their budgets are the
-# tester's.
-proc port_registers {} {
-  set block [ord::get_db_block]
-  set found [dict create]
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL" || [string match scan_* [$bterm getName]]} {
-      continue
-    }
-    set queue [list [$bterm getNet]]
-    set seen [dict create]
-    while {[llength $queue]} {
-      set net [lindex $queue 0]
-      set queue [lrange $queue 1 end]
-      if {[dict exists $seen [$net getName]] || [$net getSigType] eq "CLOCK"} {
-        continue
-      }
-      dict set seen [$net getName] 1
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
-          continue
-        }
-        if {[$inst findITerm CLK] ne "NULL"} {
-          if {[[$iterm getMTerm] getName] ni {CLK SE}} {
-            dict set found [$inst getName] [$inst findITerm CLK]
-          }
-          continue
-        }
-        set toward [expr {[$bterm getIoType] eq "INPUT" ? "isOutputSignal" : "isInputSignal"}]
-        if {[$iterm $toward]} {
-          continue
-        }
-        foreach other [$inst getITerms] {
-          if {[$other $toward] && [$other getNet] ne "NULL"} {
-            lappend queue [$other getNet]
-          }
-        }
-      }
-    }
-  }
-  return $found
-}
-
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
+# of all registers, which the port budgets count from. The scan chains' first
+# and last flops count as port registers, as in sign-off, and the stitching
+# puts them on the ungated branch. scan_en is left out, since in both modes it
+# is held by case analysis.
+source [file join [file dirname [info script]] registers.tcl]
 
 set clock_pins [all_registers -clock_pins -clock clk]
 set all_mean [mean_arrival $clock_pins]

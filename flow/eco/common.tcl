@@ -11,9 +11,19 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 
+# The SDC that the flow writes keeps the reference pin that the port budgets
+# had at the tree stage, whose arrival has since moved off the mean: in r12 the
+# ECO read hold at 6.3 ps where sign-off read 0.18. So the committed SDC is read
+# again once the routed parasitics are in, and the SPEF after it, since a port
+# load set later is timed wrongly until then.
 proc extract {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner {slow fast typical} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(DASYURE_SDC)
   foreach corner {slow fast typical} {
     read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
   }
@@ -43,8 +53,30 @@ proc slow_clock_drivers {} {
   return [lsort -unique $drivers]
 }
 
+# SCAN ENABLE SLEW
+set enable_pins [concat \
+  [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"] \
+  [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == SE"]]
+
+proc report_enable_slew {} {
+  global enable_pins
+  foreach corner {slow typical fast} {
+    set scene [sta::find_scenes $corner]
+    set worst 0.0
+    foreach pin $enable_pins {
+      foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+          set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scene max 0 2])}]
+        }
+      }
+    }
+    puts "scan enable slew at $corner: worst [format %.1f $worst] ps over [llength $enable_pins] pins"
+  }
+}
+
 proc report_state {label} {
   puts "ECO $label"
+  report_enable_slew
   report_worst_slack -max -digits 1
   report_tns -digits 1
   report_worst_slack -min -digits 1
@@ -115,19 +147,23 @@ proc finish_edits {nets} {
       }
     }
   }
-  set rerouted [llength [lsort -unique $nets]]
-  puts "ECO: $rerouted nets changed"
+  set nets [lsort -unique $nets]
+  puts "ECO: [llength $nets] nets changed"
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   global_route -end_incremental
 
-  # The detailed router of this OpenROAD takes every net with a guide as its
-  # work, in a fresh session (r10) and also when called a second time in the
-  # session of the flow's own route (tried on a small design of the flow's
-  # installation: the second call assigned tracks to every net again). With
-  # the old wires left in place, r10's new routes ran into them (1.3 million
-  # markers). So the ECO takes all signal wires away and routes the block
-  # again from the incremental global route's guides, which takes about as
-  # long as the flow's own detailed route.
-  if {$rerouted > 0} {
+  # With the wires of untouched nets kept, the router still works over the
+  # whole block, and its memory outgrew the machine: on r12 with two changed
+  # nets it passed 44 GB at 8 threads a fifth into its first pass, and 36 GB
+  # at 4 threads a little past a tenth, where the flow's own route peaks at
+  # 37 GB. So a round that changes anything clears every signal wire and
+  # routes the block again from the incremental global route's guides, which
+  # takes about as long as the flow's own detailed route.
+  if {[llength $nets]} {
     set cleared 0
     foreach net [[ord::get_db_block] getNets] {
       if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {

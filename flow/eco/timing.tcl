@@ -5,6 +5,12 @@ report_state "before the timing round"
 start_edits
 
 # REPAIR
+# The round reads extracted parasitics for each corner, as sign-off does, so it
+# repairs only real misses with a small margin. The flow's own margins would
+# add buffers on thousands of passing paths.
+set ::env(SETUP_SLACK_MARGIN) 3
+set ::env(HOLD_SLACK_MARGIN) 3
+set ::env(SLEW_MARGIN) 3
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold

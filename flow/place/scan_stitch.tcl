@@ -1,9 +1,9 @@
 # SCAN CHAINS
 # The scan flops are stitched by location once global placement has put them
 # in place. Chain k takes the k-th strip of the die from the west, runs north
-# on the west half of its strip and back south on the east half, so that it
-# starts and ends near its pins on the south edge. The clk_reg flops close the
-# last chain behind a lockup latch on clk.
+# on the west half of its strip and back south on the east half. Its first and
+# last flops are then ungated ones (see CHAIN ENDS). The clk_reg flops close
+# the last chain behind a lockup latch on clk.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
@@ -239,10 +239,102 @@ proc keep_off_end {order foreign second_stage} {
   error "Every flop of a chain takes another domain's data"
 }
 
+# CHAIN ENDS
+# A chain's first and last flops are port registers, and the tree step aligns
+# only the ungated branch with the mean arrival. A flop behind a clock gate at
+# a chain's end was 60 ps late at SS in r12. Each chain therefore starts and
+# ends on the ungated flop nearest its pin. Most flops are gated, and some
+# strips hold no ungated flop, so such an end comes from a neighbouring chain,
+# which takes in return the flop of this chain nearest to it, in its place.
+proc is_gated {inst} {
+  set iterm [$inst findITerm CLK]
+  while {1} {
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]]} {
+      return 0
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set iterm [input_iterm $driver]
+  }
+}
+
+proc pin_center {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {inst location} {
+  lassign [center $inst] x y
+  lassign $location to_x to_y
+  return [expr {abs($x - $to_x) + abs($y - $to_y)}]
+}
+
+proc nearest {candidates location} {
+  set best ""
+  foreach inst $candidates {
+    set d [distance $inst $location]
+    if {$best eq "" || $d < $best_distance} {
+      set best $inst
+      set best_distance $d
+    }
+  }
+  return $best
+}
+
 set chains {}
 foreach need $clk_lengths {
   lappend chains [keep_off_end [loop_order [take_strip clk_units $need]] $foreign $second_stage]
 }
+
+set movable {}
+foreach inst $clk_flops {
+  if {![dict exists $foreign $inst] && ![dict exists $second_stage $inst] && $inst ni [dict values $second_stage]} {
+    dict set movable $inst 1
+  }
+}
+set ungated [lmap inst [dict keys $movable] {expr {[is_gated $inst] ? [continue] : $inst}}]
+set ends {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set wanted [list head "scan_in\[$chain\]"]
+  if {$chain < $chain_count - 1 || ![llength $reg_flops]} {
+    lappend wanted tail "scan_out\[$chain\]"
+  }
+  foreach {end pin} $wanted {
+    set location [pin_center $pin]
+    set flop [nearest [lmap inst $ungated {expr {[dict exists $ends $inst] ? [continue] : $inst}}] $location]
+    if {$flop eq ""} {
+      error "No ungated flop is left for the $end of scan chain $chain"
+    }
+    dict set ends $flop 1
+    set order [lindex $chains $chain]
+    if {$flop ni $order} {
+      set other 0
+      while {[lsearch -exact [lindex $chains $other] $flop] < 0} {
+        if {[incr other] == $chain_count} {
+          error "Scan flop [$flop getName] is in no chain"
+        }
+      }
+      set other_order [lindex $chains $other]
+      set index [lsearch -exact $other_order $flop]
+      set swap [nearest [lmap inst $order {expr {[dict exists $movable $inst] && ![dict exists $ends $inst] ? $inst : [continue]}}] [center $flop]]
+      lset chains $other [lreplace $other_order $index $index $swap]
+      set order [lsearch -all -inline -exact -not $order $swap]
+      puts "Scan chain $chain: $end [$flop getName] taken from chain $other for [$swap getName]"
+    } else {
+      set order [lsearch -all -inline -exact -not $order $flop]
+    }
+    if {$end eq "head"} {
+      set order [concat [list $flop] $order]
+    } else {
+      lappend order $flop
+    }
+    lset chains $chain $order
+  }
+}
+lset chains end [keep_off_end [lindex $chains end] $foreign $second_stage]
 if {[llength $clk_units]} {
   error "[llength $clk_units] scan flops were left out of the chains"
 }
@@ -299,6 +391,64 @@ proc port_net {bterm} {
 set enable_net [port_net [$block findBTerm scan_en]]
 foreach inst $flops {
   [$inst findITerm SE] connect $enable_net
+}
+
+# The enable reaches every scan flop and clock gate. Left to the placer's
+# repair, it became a chain of about twenty buffers whose far loads broke the
+# slew limit (r12). It gets a tree by location instead: the loads are split in
+# halves across the longer side until each group fits a buffer's fanout, and
+# the buffers of one level are grouped the same way for the next.
+proc split_groups {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set items [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set groups [expr {([llength $items] + $size - 1) / $size}]
+  set half [expr {($groups / 2) * $size}]
+  return [concat [split_groups [lrange $items 0 [expr {$half - 1}]] $size] \
+                 [split_groups [lrange $items $half end] $size]]
+}
+
+set enable_loads {}
+foreach iterm [$enable_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend enable_loads [concat [center [$iterm getInst]] [list $iterm]]
+  }
+}
+set enable_levels {{BUFx4f 24} {BUFx8 12} {BUFx12f 12} {BUFx12f 12}}
+set level 0
+while {[llength $enable_loads] > [lindex $enable_levels $level 1]} {
+  lassign [lindex $enable_levels $level] cell fanout
+  set master [$db findMaster ${cell}_ASAP7_75t_$vt]
+  set next_loads {}
+  set index 0
+  foreach group [split_groups $enable_loads $fanout] {
+    set sum_x 0
+    set sum_y 0
+    foreach item $group {
+      incr sum_x [lindex $item 0]
+      incr sum_y [lindex $item 1]
+    }
+    set location [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    set buffer [add_cell $master scan_enable_buffer_${level}_$index $location]
+    set net [add_net scan_enable_${level}_$index]
+    [$buffer findITerm Y] connect $net
+    foreach item $group {
+      set iterm [lindex $item 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $enable_net
+    lappend next_loads [concat $location [list [$buffer findITerm A]]]
+    incr index
+  }
+  puts "Scan enable: level $level, [llength $enable_loads] loads on $index ${cell}"
+  set enable_loads $next_loads
+  incr level
 }
 
 # STITCHING

@@ -1,5 +1,6 @@
-# The scan enable tree met its slew limit on the global route's estimate and
-# missed it by up to 13% once extracted (r09). A repair margin of 20% left 21
-# scan enable pins up to 2.3% over (0.3274 ns against 0.32 ns in r11), so the
-# repair here leaves a margin of 35%.
+# The scan enable's far loads missed their slew limit by up to 13% once
+# extracted (r09 to r12), and a wider margin here only moved the misses to
+# other nets. The enable now has a tree of its own from the stitching step. The
+# margin of 35% from r12 is kept: with it the worst slew at the global route
+# was 219 ps against 320 (r14).
 set ::env(SLEW_MARGIN) 35
