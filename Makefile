@@ -2,6 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 
 FLOW_HOME   ?= /opt/orfs/flow
+export FLOW_HOME
 PYTHON_EXE  ?= python3
 DESIGN_JSON ?= design.json
 NUM_CORES   ?= 8
