@@ -159,19 +159,21 @@ model:
 	bash tests/model/run.sh
 
 # SIGN-OFF
-# The whole run from a clean checkout: the flow to GDS, the ECO, the sign-off
-# command over every check, mode and corner, the project's own checks and the
-# hand-off views, all on the ECO's database. Every verdict is printed before
-# make stops on any.
+# The whole run from a clean checkout: the flow to GDS, the ECO, the hand-off
+# views, the sign-off command over every check, mode and corner (which compares
+# the committed views with the new ones), the project's own checks, the power
+# table and the views' accuracy, all on the ECO's database. Every verdict is
+# printed before make stops on any.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff: $(STAMPS)/eco.done
 	status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/dasyure_eq.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory power-table views-accuracy || status=1; \
 	exit $$status
 
 # CI
@@ -271,7 +273,7 @@ VIEWS_SESSION     = FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(VIEWS_VARS) VIEWS=$(VIEWS
   timeout 3600 openroad -threads $(VIEWS_THREADS) -no_init -no_splash -exit
 
 .PHONY: views
-views: $(addprefix $(VIEWS)/dasyure_eq,.lef _pins.txt .v _ss.lib _ff.lib _ss.spef _ff.spef .sdc .gds)
+views: $(addprefix $(VIEWS)/dasyure_eq,.lef _pins.txt .v _ss.lib _ff.lib _ss.spef _ff.spef .sdc .gds _scan.txt _area.csv)
 .NOTPARALLEL: views
 
 # $(call views_stamp,NAME,PREREQUISITE,INPUTS,EXTRA TEXT), as hash_stamp above
@@ -328,3 +330,55 @@ $(VIEWS)/dasyure_eq.gds: $(VIEWS_GDS)
 	cp $< $@.new
 	test -s $@.new
 	mv $@.new $@
+
+# The scan description and the area table are written by scripts/views. The
+# area table also reads the frozen netlist of the same flow build.
+VIEWS_FROZEN_ODB ?= $(RESULTS)/1_synth.odb
+
+# $(call views_report,SCRIPT,OUTPUTS,ENVIRONMENT), as views_run for a script in scripts/views
+define views_report
+@mkdir -p $(VIEWS) $(VIEWS_LOGS)
+rm -f $(2)
+$(3) $(VIEWS_SESSION) scripts/views/$(1).tcl > $(VIEWS_LOGS)/$(notdir $(firstword $(2))).log 2>&1 \
+  $(foreach file,$(2),&& test -s $(file)) \
+  || { tail -20 $(VIEWS_LOGS)/$(notdir $(firstword $(2))).log; rm -f $(2); exit 1; }
+endef
+
+$(eval $(call views_stamp,frozen,$(VIEWS_FROZEN_ODB)))
+$(eval $(call views_stamp,scan,$(VIEWS_STAMPS)/database.hash $(VIEWS_VARS),\
+  scripts/views/scan_description.tcl $(SDC) /opt/signoff/sdc.tcl))
+$(eval $(call views_stamp,area,$(VIEWS_STAMPS)/database.hash $(VIEWS_STAMPS)/frozen.hash,scripts/views/area_by_unit.tcl))
+
+$(VIEWS)/dasyure_eq_scan.txt: $(VIEWS_STAMPS)/scan.hash
+	$(call views_report,scan_description,$@)
+
+$(VIEWS)/dasyure_eq_area.csv: $(VIEWS_STAMPS)/area.hash
+	$(call views_report,area_by_unit,$@,VIEWS_FROZEN_ODB=$(VIEWS_FROZEN_ODB))
+
+# POWER TABLE
+# Power and IR drop figures for the top level, gathered from the reports of
+# the own power check and of the sign-off run on the same database. Neither
+# runs here, so make checks and the sign-off run come first.
+POWER_WORK  ?= $(CHECKS_WORK)/power
+SIGNOFF_OUT ?= build/signoff/dasyure_eq
+POWER_TABLE := $(addprefix $(VIEWS)/dasyure_eq,_power.csv _ir.csv _supply_points.csv)
+
+.PHONY: power-table
+power-table: $(POWER_TABLE)
+
+$(POWER_TABLE) &: $(VIEWS_ODB) $(SIGNOFF_OUT)/report.json $(wildcard $(POWER_WORK)/power_*.json) \
+  signoff/dasyure_eq.toml scripts/views/power_table.py scripts/flow/bump_sources.py
+	@mkdir -p $(VIEWS)
+	$(PYTHON_EXE) scripts/views/power_table.py --odb $(VIEWS_ODB) --power $(POWER_WORK) --signoff $(SIGNOFF_OUT) \
+	  --out $(VIEWS)
+
+# VIEW ACCURACY
+# The flat block and the wrapper around each Liberty model are timed under the
+# same port budgets, one corner and one side per session. The table is written
+# to $(VIEWS_WORK)/accuracy/accuracy.txt.
+.PHONY: views-accuracy
+views-accuracy: $(addprefix $(VIEWS)/dasyure_eq,.lef _ss.lib _ff.lib _ss.spef _ff.spef) $(VIEWS_WORK)/model.sdc $(VIEWS_VARS)
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/views/compare_models.py --views $(VIEWS) --odb $(VIEWS_ODB) \
+	  --model-sdc $(VIEWS_WORK)/model.sdc --flow-vars $(VIEWS_VARS) --work $(VIEWS_WORK)/accuracy \
+	  --threads $(VIEWS_THREADS)
+.NOTPARALLEL: views-accuracy

@@ -154,6 +154,18 @@ taken with ideal clocks and is only a guide. Areas are standard cells without th
      - 0
      - 0 router, 6 deck
 
+   * - r14
+     - 7051194
+     - 8
+     - global route
+     -
+     - 15,841
+     - +14.5 (flow SDC)
+     - 0.0
+     - +12.0
+     - 0
+     -
+
 ``signoff.csv`` holds the main figures of the last recorded sign-off run. It is written by
 ``signoff run signoff/dasyure_eq.toml --record`` (r12) and is not edited by hand.
 
@@ -175,3 +187,7 @@ Records
 - :doc:`r11_tree_fixes`: r11, the port register step in the tree stage and the slew margin at the global route, routed and timed.
 - :doc:`r12_supply_grid`: r12, the denser supply grid, the port register step aimed at the furthest register and a 35% slew margin; IR drop and DRC pass.
 - :doc:`r13_clean_signoff`: r13, the first ``make signoff`` in one go from a clean checkout (commit eb88af0), with every check reporting.
+- :doc:`r14_closure_causes`: r14, the sign-off misses of r12 fixed at their causes (chain ends, scan enable tree, leaf span, port budget reference), the ECO's route tried on r12, the route's repeatability and the DRC classes.
+- :doc:`views_accuracy`: the hand-off timing models of r12 against the flat block, and their outline area.
+- :doc:`area_by_unit`: cells and area by unit, frozen netlist against r12.
+- :doc:`power_table`: power and IR drop of r12 for the top level.

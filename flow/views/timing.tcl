@@ -38,3 +38,23 @@ read_spef $view.spef
 
 # MODEL
 write_timing_model -library_name [file tail $view] -cell_name dasyure_eq $view.lib
+
+# OUTLINE AREA
+# write_timing_model gives the area of the standard cells, but the top's area
+# roll-up and floorplan take the macro's outline, so the die box replaces it.
+# The model is removed if its area attribute is not found exactly once.
+set die [[ord::get_db_block] getDieArea]
+set microns [[ord::get_db_block] getDbUnitsPerMicron]
+set outline [format %.4f [expr {double([$die dx]) * [$die dy] / ($microns * $microns)}]]
+set stream [open $view.lib]
+set model [read $stream]
+close $stream
+set found [regsub -all -line {^(\s*area\s*:\s*)[-+0-9.eE]+} $model "\\1$outline" model]
+if {$found != 1} {
+  file delete $view.lib
+  error "$view.lib holds $found area attributes instead of one"
+}
+set stream [open $view.lib w]
+puts -nonewline $stream $model
+close $stream
+puts "Model area set to the outline, $outline um2"
