@@ -21,7 +21,4 @@ foreach inst [slow_clock_drivers] {
   }
   $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
 }
-finish_edits $moved_nets
-
-orfs_write_db $::env(RESULTS_DIR)/5_eco_clock.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_eco_clock.sdc
+write_round [finish_edits $moved_nets] 5_route 5_eco_clock

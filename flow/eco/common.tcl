@@ -177,4 +177,19 @@ proc finish_edits {nets} {
 
   filler_placement $::env(FILL_CELLS)
   global_connect
+  return [llength $nets]
+}
+
+# Written from the round's session, after extraction, the database held every
+# route in another order, with short end segments that the stream-out joined,
+# and the GDS lost 12 short M2 segments that the database still held (r15,
+# sign-off's gds/wires). So a round writes its database before it extracts
+# again, and one that changed nothing hands on its input unchanged.
+proc write_round {changed input output} {
+  if {$changed} {
+    orfs_write_db $::env(RESULTS_DIR)/$output.odb
+  } else {
+    file copy -force $::env(RESULTS_DIR)/$input.odb $::env(RESULTS_DIR)/$output.odb
+  }
+  orfs_write_sdc $::env(RESULTS_DIR)/$output.sdc
 }

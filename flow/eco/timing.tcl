@@ -15,11 +15,8 @@ repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
 
-finish_edits {}
+write_round [finish_edits {}] 5_eco_clock 6_1_fill
 
 extract eco_final
 report_state "after"
 slow_clock_drivers
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
