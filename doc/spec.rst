@@ -447,6 +447,10 @@ lockup latch. In shift mode (``scan_en`` = 1) both clocks run at 100 MHz in phas
 synchronizer's first stage. The reset synchronizer flops and the SRAMs are not scanned. Clock gates take
 ``scan_en`` as their test enable.
 
+A chain's first and last flops are port registers for sign-off's port skew, so every chain starts and ends on an
+ungated flop, whose clock the tree step aligns with the mean arrival. ``scan_en`` reaches about 10,800 pins and
+gets its own buffer tree at stitching, built by location with at most 24 loads on a leaf buffer and 12 above.
+
 Floorplan
 =========
 
@@ -470,6 +474,9 @@ standard-cell area plus macro area (5,921 um2 for the six SRAMs) is 54% of it, a
   The static IR drop stays within 2% per rail, computed with 2 mW for each P SRAM and 1 mW for each window
   SRAM.
 - The clock enters at the south centre. SRAM clock pins are moved off the macro tree onto the register tree.
+  After the tree is built, the branch of ungated registers, which holds the port registers, is shortened until
+  its furthest port register is nearest the mean arrival of all registers, and a register more than 40 um from
+  its leaf buffer gets a copy of that buffer beside it.
 
 RTL freeze
 ==========

@@ -166,8 +166,32 @@ taken with ideal clocks and is only a guide. Areas are standard cells without th
      - 0
      -
 
+   * - r15
+     - 7051194
+     - 8
+     - ``make signoff`` from a clean checkout (18c63f5), stopped at LVS of the ECO's GDS
+     - 122,834
+     - 15,734
+     - +18.8 (ECO's extraction)
+     - 0.0
+     - +10.5 (ECO's extraction)
+     - 0
+     - 0 router
+   * - r16
+     - 7051194
+     - 8
+     - r15's build continued at d23a3f8: ECO, views, whole sign-off run, own checks
+     - 122,834
+     - 15,734
+     - +18.8
+     - 0.0
+     - +10.5
+     - 0
+     - 0 router, 0 deck
+
 ``signoff.csv`` holds the main figures of the last recorded sign-off run. It is written by
-``signoff run signoff/dasyure_eq.toml --record`` (r12) and is not edited by hand.
+``signoff run signoff/dasyure_eq.toml --record`` (r16, with ``--only`` on the checks that give its figures) and
+is not edited by hand.
 
 Records
 =======
@@ -191,3 +215,4 @@ Records
 - :doc:`views_accuracy`: the hand-off timing models of r12 against the flat block, and their outline area.
 - :doc:`area_by_unit`: cells and area by unit, frozen netlist against r12.
 - :doc:`power_table`: power and IR drop of r12 for the top level.
+- :doc:`r15_r16_clean_closure`: r15 and r16, ``make signoff`` from a clean checkout with the ECO stage; every sign-off item passes, and the three stale pending rows are removed.

@@ -6,50 +6,59 @@ midamble and on decisions over the data symbols, and sends 6-bit LLRs scaled by 
 to the channel decoder. It is one flat ASAP7 hard macro (`dasyure_eq`) with six SRAMs, clocked at 850 MHz, with
 a 200 MHz register port. The block has one level, so its flat timing is the sign-off run itself.
 
-<img src="runs/img/r12_layout.png" width="480" alt="Routed layout, run r12">
+<img src="runs/img/r16_layout.png" width="480" alt="Routed layout, run r16">
 
-Routed layout, run r12: P SRAMs in the north corners, window SRAM pairs in the south corners, pins between them.
+Routed layout, run r16: P SRAMs in the north corners, window SRAM pairs in the south corners, pins between them.
 
 **Status: not signed off.** The RTL is frozen (commit 7051194, die 274.86 x 137.43 um, 37,774 um2 at 54%
-utilization). `make signoff` has run in one go from a clean checkout (r13, commit eb88af0): every check
-reported, and the verdict was `SIGNOFF OPEN` with 25 checks passed and IR drop, DRC, clocks and electrical
-open on their pending rows. The supply grid was then redrawn (r12): IR drop (0.88% and 1.22%) and DRC now
-pass, and sign-off misses only three small items, each listed in `signoff/pending` with its figure: port
-skew by 1.6 ps on one register, clock pin slew by 0.9 ps on two pins at typical, and 16 scan-enable pins by
-up to 3.4% of their slew limit at SS (7.7% at FF). The ECO stage that should clear them routes the whole block again and has
-not yet run on it. The layout picture and the current figures are from r12.
+utilization). r16 (commit d23a3f8, the build of a clean checkout of 18c63f5 in which make ran the ECO stage and
+everything after it again) ran the whole sign-off command on the ECO's database. Every check item passed, and
+the verdict was `SIGNOFF FAIL dasyure_eq (not signed off): 27 passed; failed: clocks, electrical`, because the
+three rows of `signoff/pending` that r12 had needed found nothing failing under them any more. With the rows
+removed (commit 5d24b4f), clocks and electrical pass on the same build. A whole `make signoff` with the empty
+pending list has not yet run, so the block is not signed off. Every own check passed on r16.
 
 ## Targets and results
 
-Figures come from the runs named, each with its RTL commit in [runs/](runs/index.rst).
+Figures come from the runs named, each with its commit in [runs/](runs/index.rst). r16 is sign-off's whole
+run on the routed block of commit d23a3f8 (RTL 7051194).
 
-| Target | Specification | Measured | Run | State |
+| Target | Specification | Measured | Run (commit) | State |
 |---|---|---|---|---|
-| LLRs bit-exact with the model | every burst of every run | 12 of 12 bench runs pass, on RTL and on both netlists | bench, r12 and r13 gatesim | met |
-| Update latency | at most U = 88 cycles (8 lanes) | 88 | bench `workload` | met |
-| Burst cycles | at most 142 U + 800 = 13,296 | 12,998 | bench `workload` | met |
-| Line and branch coverage | at least 90% | 99.2% lines, 97.9% branches, in CI | `signoff --only coverage` | met |
-| Mutants | signoff's bars | 29 of 30 and 19 of 20 caught; 2 survivors cannot reach a port | `signoff --only mutants`, [survivors](runs/mutant_survivors.rst) | met |
-| Compute clock | 850 MHz at SS 0.63 V 100 C with OCV | setup WNS +6.46 ps, TNS 0 (sign-off, routed; r13: +13.9 ps) | r12 | met |
-| Hold | no violation at any corner | +0.18 ps at FF (sign-off, routed; r13: +1.35 ps), the thinnest margin of the block | r12 | met |
-| Port skew | port registers within 5% of the period of the mean | 60.4 ps at SS against 58.8, 1 of 247 over (r13: 60.5 ps; r09: 95.0 ps, 213 over) | r12 | missed by 1.6 ps |
-| Clock pin slew | at most 60 ps at typical | 60.87 ps, 2 of 10,799 pins over (met in r11 and r13; r09: 60.62 ps) | r12 | missed by 0.9 ps |
-| Slew | Liberty limits | 16 scan-enable pins on one net up to 331 ps at SS against 320 (345 ps at FF; r13: 21 pins up to 327 ps; r09: 97 up to 361) | r12 | missed |
-| Placed cells | about 52,000 | 125,821 routed (3,671 taps, 6 SRAMs), 115,047 synthesized | r12 | estimate missed, see r02 |
-| Outline | 2:1, long edge south, 54% utilization | 274.86 x 137.43 um die, 54.05% | r12 own checks | met |
-| Pins | south edge, neighbor order | all 258 in order | r12 own checks | met |
-| Scan | 12 balanced chains that shift | 899 to 900 flops each, all 12 shift | r12 own checks | met |
-| SLVT share | at most 25% of cells | 0.79% routed (r13: 1.20%) | r12 own checks | met |
-| Clock-gated flops | at least 90% | 97.69% routed | r12 own checks | met |
-| Idle power | at most 15% of full load | 10.70% at SS, 5.40% typical (routed, SPEF) | r12 own checks | met |
-| Quarter-load power | at most 40% of full load | 32.48% at SS, 29.12% typical (routed, SPEF) | r12 own checks | met |
-| Operand isolation | under 2% of discarded products toggle | 0.00% on RTL and routed netlist | r12 own checks | met |
-| Static IR drop | within 2% per rail | VDD 0.88%, VSS 1.22% at the integration notes' bumps (r13: 2.76%, 4.61%) | r12 | met |
-| Routing, LVS, antennas | sign-off | 0 router violations, LVS pass, no antenna rules in the kit | r12, r13 | met |
-| DRC | no class beyond a stock block's | none on the 79 of 392 windows that the deck checks (r13: 6 markers of M6.W.2) | r12 | met |
+| LLRs bit-exact with the model | every burst of every run | 12 of 12 bench runs pass, on RTL and on both netlists | r16 bench and gatesim (d23a3f8) | met |
+| Update latency | at most U = 88 cycles (8 lanes) | 88 | r16 bench `workload` (d23a3f8) | met |
+| Burst cycles | at most 142 U + 800 = 13,296 | 12,998 | r16 bench `workload` (d23a3f8) | met |
+| Line and branch coverage | at least 90% | 99.2% lines, 97.9% branches | r16 (d23a3f8), and CI | met |
+| Mutants | signoff's bars | 96.7% and 95.0% caught; 2 survivors cannot reach a port | r16 (d23a3f8), [survivors](runs/mutant_survivors.rst) | met |
+| Compute clock | 850 MHz at SS 0.63 V 100 C with OCV | setup WNS +18.8 ps, TNS 0 (r12: +6.46 ps) | r16 (d23a3f8) | met |
+| Hold | no violation at any corner | +10.5 ps at FF (r12: +0.18 ps) | r16 (d23a3f8) | met |
+| Port skew | port registers within 5% of the period of the mean | 19.3 ps at SS, 22.7 ps at FF, against 58.8 (r12: 60.4 ps) | r16 (d23a3f8) | met |
+| Clock pin slew | at most 60 ps at typical | 44.3 ps (r12: 60.87 ps) | r16 (d23a3f8) | met |
+| Slew | Liberty limits | worst 0.253 ns at SS against 0.32, scan enable 0.206 ns (r12: 0.331 ns) | r16 (d23a3f8) | met |
+| Placed cells | about 52,000 | 122,834 placed as sign-off counts them, 115,047 synthesized | r16 (d23a3f8) | estimate missed, see r02 and [area by unit](runs/area_by_unit.rst) |
+| Outline | 2:1, long edge south, 54% utilization, die at most 37,800 um2 | 274.86 x 137.43 um, 37,774 um2, 54.05% | r16 (d23a3f8) | met |
+| Pins | south edge, neighbor order | all 258 in order | r16 own checks (d23a3f8) | met |
+| Scan | 12 balanced chains that shift | 899 to 900 flops each, all 12 shift | r16 own checks (d23a3f8) | met |
+| SLVT share | at most 25% of cells | 0.72% | r16 own checks (d23a3f8) | met |
+| Clock-gated flops | at least 90% | 97.69% | r16 own checks (d23a3f8) | met |
+| Idle power | at most 15% of full load | 10.80% at SS, 5.47% typical (routed, SPEF) | r16 own checks (d23a3f8) | met |
+| Quarter-load power | at most 40% of full load | 32.57% at SS, 29.18% typical (routed, SPEF) | r16 own checks (d23a3f8) | met |
+| Operand isolation | under 2% of discarded products toggle | 0.00% on RTL and routed netlist | r16 own checks (d23a3f8) | met |
+| Static IR drop | within 2% per rail | VDD 0.67%, VSS 1.88% at the integration notes' bumps (r12: 0.88%, 1.22%) | r16 (d23a3f8) | met, VSS with 0.12 points to spare |
+| Routing, LVS, antennas | sign-off | 0 router violations, LVS pass, no antenna rules in the kit | r16 (d23a3f8) | met |
+| DRC | no class beyond a stock block's | none on the 79 of 392 windows that the deck checks | r16 (d23a3f8) | met |
 
 Power and IR figures rest on typical-only SRAM models and the specification's SRAM power, so they are
 estimates.
+
+## Exit criteria
+
+| Criterion of the specification | Evidence | State |
+|---|---|---|
+| Sign-off passes on the flat block | r16: every item of the whole run passes; the verdict is FAIL only on the three stale pending rows, and clocks and electrical pass without them on the same build | not yet: one whole run with the empty pending list is still to come |
+| Power ratios, gating share and isolation on the routed netlist with the bench's full-load and 25% activity | r16 own checks on the ECO's routed database with its extracted SPEF and the bench's workload, quarter and idle activity: 10.80% and 32.57% at SS, 97.69% gated, 0.00% isolation toggles | met |
+| LLRs bit-exact on every burst, burst cycles within the bound | r16 bench and gate-level runs, 12,998 cycles against 13,296 | met |
+| Placed pins in the written order | r16 own checks: all 258 pins on the south edge in the order of `flow/pin_order.txt`; CI checks the placed design on every landing | met |
 
 ## Building and testing
 
@@ -62,10 +71,10 @@ Verilator 5.046, Icarus Verilog, KLayout, and the `signoff` command, which is th
 | `make ci` | the CI test: function checks (lock, design, bench, coverage, mutants), the model self-check, the flow through global placement with its own checks, and `signoff run --early` on the placed database |
 | `make model` | the reference model's self-check |
 | `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `final` | the flow stages to GDS; each starts from the previous stage's database and runs again only when its inputs' content changes |
-| `make eco` | the ECO stage on the routed database: clock arrivals first, then slew, setup and hold, in a flow variant of its own. A round that changes the netlist clears every signal wire and routes the whole block again (about 1.5 h), since the router does not route only the changed nets (r10); this has not yet run on the full block |
-| `make views` | the hand-off views (GDS, LEF, SS and FF Liberty, scan netlist, SPEF, SDC, pin order) in `build/views` |
+| `make eco` | the ECO stage on the routed database, in a flow variant of its own: clock arrivals and clock pin slew first, then slew, setup and hold with 3 ps margins on extracted parasitics of every corner. A round that changes nothing hands on its input; one that changes something routes the whole block again (about 1.5 h), since the router with every old wire kept outgrew the machine's memory (r14) |
+| `make views` | the hand-off views in `build/views`: GDS, LEF, SS and FF Liberty with the outline area, scan netlist, SPEF, SDC, pin order, scan chain description and area by unit; `make power-table` and `make views-accuracy` add the power and IR table and the models' accuracy against the flat block |
 | `make checks` | the project's own checks on the final database (floorplan and pins, scan shift, reset unknowns, power ratios, gating and SLVT share, operand isolation); `make checks-bad-inputs` shows each failing on a bad input |
-| `make signoff` | everything from a clean checkout: the flow, `signoff run signoff/dasyure_eq.toml` in every mode at every corner, and `make checks`. The ECO is left out until its full reroute has run on the block. r13 ran it in one go from a clean checkout: 3 h 15 min of work on 8 threads (2 h 4 min of flow, 36 min of sign-off command, 35 min of own checks) with a peak of 35.6 GB in the detailed route; r12's grid makes that route about 6 min longer and 37.1 GB |
+| `make signoff` | everything from a clean checkout: the flow, the ECO, the views, `signoff run signoff/dasyure_eq.toml` in every mode at every corner (which also compares the committed views in `views/` with the new ones), `make checks`, the power table and the models' accuracy, all on the ECO's database |
 
 `.ci/run` installs what is missing and runs `make ci`.
 
@@ -79,6 +88,7 @@ Verilator 5.046, Icarus Verilog, KLayout, and the `signoff` command, which is th
 | `tb/` | the self-checking top-level bench and the SRAM simulation models |
 | `constraints/` | the SDC for both modes, and the shift mode's own exception |
 | `flow/` | the flow configuration, its Tcl hooks, the ECO rounds, the view scripts and the pin order |
-| `scripts/` | the flow's own checks and the project's own sign-off scripts |
+| `scripts/` | the flow's own checks, the project's own sign-off scripts and the hand-off reports |
+| `views/` | the release's LEF, Liberty, pin order and scan chain description, generated by `make views` |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | the table of runs and their records |
