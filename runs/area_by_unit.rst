@@ -288,3 +288,20 @@ Not counted
 - A buffer counts under the flow row of its name, not under the unit whose path it repairs.
 - The Liberty area was not read. For the cells checked (``DLLx2``, ``SDFHx1``) it equals the LEF outline.
 - Only r12 was measured. The ECO database and the runs before r12 were not.
+
+Seen to fail
+------------
+
+Both scripts were run once on a copy of r12's database made wrong on purpose, and each stopped with no output
+file. The scan description, with the scan input of one flop of chain 3 left open::
+
+   Error: scan_description.tcl, 212 Chain 3 breaks after 499 flops: net u_engine/gen_lane[7].u_lane/_00100_ reaches no scan input, lockup latch or scan_out
+
+The area table, with one BUFx2 added at the top under a name that no row knows::
+
+   Error: area_by_unit.tcl, 174 spare_buffer_0 (BUFx2_ASAP7_75t_R) fits no row
+
+The scan description's other stops (a branch, a wrong scan output, a flop passed twice, a total that differs
+from the database's scan flops, a clock that is neither port, a domain change without a latch, clocks out of
+phase, an enable or reset pin that is not 1 in shift mode) and the area table's total checks were not
+triggered on a bad database.
