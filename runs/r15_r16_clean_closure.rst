@@ -85,7 +85,7 @@ r16
 
 make ran the ECO stage (13:06 to 13:22: clock round 4 min, timing round 7 min, final report and GDS 5 min),
 the views (4 min 34 s), the whole sign-off command (20 min 9 s at ``-j 8``) and then the own checks (43 min),
-the power table and the models' accuracy (7 min), 3 h 30 min in all. Its largest process took 17.2 GB, and r15's
+the power table and the models' accuracy (7 min), 1 h 30 min in all for r16. Its largest process took 17.2 GB, and r15's
 detailed route 37.6 GB. The ECO again changed nothing and handed on the flow's database, so the ECO's
 GDS holds the same shapes as the flow's, and the stream-out gave no warning about joined paths.
 
