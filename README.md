@@ -74,7 +74,7 @@ Verilator 5.046, Icarus Verilog, KLayout, and the `signoff` command, which is th
 | `make eco` | the ECO stage on the routed database, in a flow variant of its own: clock arrivals and clock pin slew first, then slew, setup and hold with 3 ps margins on extracted parasitics of every corner. A round that changes nothing hands on its input; one that changes something routes the whole block again (about 1.5 h), since the router with every old wire kept outgrew the machine's memory (r14) |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, SS and FF Liberty with the outline area, scan netlist, SPEF, SDC, pin order, scan chain description and area by unit; `make power-table` and `make views-accuracy` add the power and IR table and the models' accuracy against the flat block |
 | `make checks` | the project's own checks on the final database (floorplan and pins, scan shift, reset unknowns, power ratios, gating and SLVT share, operand isolation); `make checks-bad-inputs` shows each failing on a bad input |
-| `make signoff` | everything from a clean checkout: the flow, the ECO, the views, `signoff run signoff/dasyure_eq.toml` in every mode at every corner (which also compares the committed views in `views/` with the new ones), `make checks`, the power table and the models' accuracy, all on the ECO's database |
+| `make signoff` | everything from a clean checkout: the flow, the ECO, the views, `signoff run signoff/dasyure_eq.toml` in every mode at every corner (which also compares the committed views in `views/` with the new ones), `make checks`, the power table and the models' accuracy, all on the ECO's database. On 8 threads (r15 and r16): flow 2 h 25 min with a detailed route of 1 h 39 min and 37.6 GB, ECO 16 min, views 5 min, sign-off command 20 min, own checks 43 min, power table and accuracy 7 min |
 
 `.ci/run` installs what is missing and runs `make ci`.
 
