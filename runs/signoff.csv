@@ -10,12 +10,12 @@ dasyure_eq,core_area_um2,36888.1
 dasyure_eq,die_area_um2,37774
 dasyure_eq,excepted_endpoints,459
 dasyure_eq,exceptions,13
-dasyure_eq,hold_slack_ns,0.010493
+dasyure_eq,hold_slack_ns,0.010656
 dasyure_eq,max_delays_ns,1.176
 dasyure_eq,period_ns,1.176
-dasyure_eq,power_mw,43.7968
-dasyure_eq,setup_slack_ns,0.018832
+dasyure_eq,power_mw,43.7973
+dasyure_eq,setup_slack_ns,0.017088
 dasyure_eq,synth_cells,115047
 dasyure_eq,timed_endpoints,45376
 dasyure_eq,update_cycles_over_bound,0
-dasyure_eq,wire_length_um,666622
+dasyure_eq,wire_length_um,666617
