@@ -12,7 +12,10 @@ Views
 
 ``make views`` writes the hand-off views from the ECO's final database into ``build/views/``. The views that a
 rebuild must repeat are also committed in ``views/``, and every whole sign-off run compares them with the ones
-it has just built.
+it has just built. The committed views are those of release 1.0 (commit 48e9beb), built in run r17. The detailed
+route does not repeat exactly, so a rebuild's Liberty views can differ from them by slightly more than the
+comparison's 1% or 0.5 ps at a few register port entries (run record "r17: make signoff from a clean checkout,
+and the release 1.0 sign-off").
 
 .. list-table::
    :header-rows: 1
@@ -60,13 +63,13 @@ Timing models
 
 The models are written from constraints without a driving cell on the ports, so the top adds its own driver's
 delay once. Their area is the macro's outline, 37,774 um2. Each model was timed against the flat routed block of
-r16 under the same port budgets (``make views-accuracy``, method in the run record "Hand-off views of r12:
+r17 under the same port budgets (``make views-accuracy``, method in the run record "Hand-off views of r12:
 outline area and timing accuracy"). Without derates on either side the input checks agree exactly and the
 output checks within 1.1 ps, apart from output hold. ``write_timing_model`` leaves the block's derates out,
 however, so the models carry none, and the SRAMs' extra 10% is missing as well. The top must put the block's
 cell derates on the macro's instance (``set_timing_derate -early -cell_delay 0.95`` and ``-late -cell_delay
 1.05``). Output setup is then within 1.2 ps of the flat block. The other checks stay optimistic, and the top
-must keep these margins at the macro's ports (r16, worst over the port groups):
+must keep these margins at the macro's ports (r17, worst over the port groups):
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +118,7 @@ feed at the modem's supply bumps over the block.
 - Each bump lands on the nearest M9 strap of its net, at three points 6 um apart.
 - Each SRAM draws its Liberty power plus 2 mW for each P SRAM and 1 mW for each window SRAM in this analysis.
 
-The limit of 2% of the supply on each rail is the block's share. In r16 the drop was 4.72 mV (0.67% of 0.7 V)
+The limit of 2% of the supply on each rail is the block's share. In r17 the drop was 4.72 mV (0.67% of 0.7 V)
 on VDD and 13.1 mV (1.88%) on VSS, at typical with 43.8 mW at the bench's workload. The VSS figure is set by a
 clock buffer in the channel of the south-west window SRAMs and leaves little of the block's share unused. The top's drop from its bumps
 to these straps comes on top of it, so a top with sparser bumps must repeat the analysis with its own feed
@@ -124,7 +127,7 @@ points.
 Power
 =====
 
-The block's power was computed on the routed netlist of r16 with extracted parasitics and the activity of the
+The block's power was computed on the routed netlist of r17 with extracted parasitics and the activity of the
 bench's workload, quarter-load and idle runs, and ``dasyure_eq_power.csv`` holds the full split (method in the
 run record "Power and IR drop table for the top level"). The standard cells' figures are measured. The SRAMs'
 figures come from views characterized at 0.7 V 25 C only and are used at SS as well, so every figure that
@@ -184,7 +187,7 @@ Clocks and resets
 
 ``clk`` (850 MHz) and ``clk_reg`` (200 MHz) are asynchronous to each other. The port budgets count from the mean
 clock arrival at the block's registers, so the top balances its own port registers to these insertion delays
-(r16, sign-off's mean clock arrival at the registers):
+(r17, sign-off's mean clock arrival at the registers):
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +237,7 @@ port's signals cross to ``clk`` through synchronizers and must stay stable while
 Test
 ====
 
-Scan runs at 100 MHz on 12 chains of 899 or 900 flops, 10,794 scan flops in all (r16). ``dasyure_eq_scan.txt`` is
+Scan runs at 100 MHz on 12 chains of 899 or 900 flops, 10,794 scan flops in all (r17). ``dasyure_eq_scan.txt`` is
 written from the final database and lists each chain's ports, length, polarity and clock domains, and every flop
 in shift order with its polarity. The tester holds these levels while shifting:
 
@@ -260,6 +263,6 @@ crossings, so a capture must pulse one clock at a time.
 Area
 ====
 
-``dasyure_eq_area.csv`` splits cells and area by unit (run record "Area by unit: frozen netlist and r12"). In r16
+``dasyure_eq_area.csv`` splits cells and area by unit (run record "Area by unit: frozen netlist and r12"). In r17
 the lanes take 38.9% of the cell and SRAM area, the SRAMs 27.3%, the gain unit 10.7% and the filter 9.1%. The
 cells that the flow adds (hold, repair, clock tree, scan enable tree, port and scan buffers) are 7.2%.

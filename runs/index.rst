@@ -188,10 +188,21 @@ taken with ideal clocks and is only a guide. Areas are standard cells without th
      - +10.5
      - 0
      - 0 router, 0 deck
+   * - r17
+     - 7051194
+     - 8
+     - ``make signoff`` from a clean checkout (3f0d24d), then the release run at 48e9beb: release 1.0
+     - 122,834
+     - 15,734
+     - +17.1
+     - 0.0
+     - +10.7
+     - 0
+     - 0 router, 0 deck
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run. It is written by
-``signoff run signoff/dasyure_eq.toml --record`` (r16, with ``--only`` on the checks that give its figures) and
-is not edited by hand.
+``signoff run signoff/dasyure_eq.toml --record`` (r17, the whole run inside ``make signoff``) and is not edited
+by hand.
 
 Records
 =======
@@ -216,3 +227,4 @@ Records
 - :doc:`area_by_unit`: cells and area by unit, frozen netlist against r12.
 - :doc:`power_table`: power and IR drop of r12 for the top level.
 - :doc:`r15_r16_clean_closure`: r15 and r16, ``make signoff`` from a clean checkout with the ECO stage; every sign-off item passes, and the three stale pending rows are removed.
+- :doc:`r17_release_1_0`: r17, ``make signoff`` from a clean checkout of 3f0d24d and the release run at 48e9beb (release 1.0, ``SIGNOFF PASS``); the router repeat test.

@@ -6,47 +6,51 @@ midamble and on decisions over the data symbols, and sends 6-bit LLRs scaled by 
 to the channel decoder. It is one flat ASAP7 hard macro (`dasyure_eq`) with six SRAMs, clocked at 850 MHz, with
 a 200 MHz register port. The block has one level, so its flat timing is the sign-off run itself.
 
-<img src="runs/img/r16_layout.png" width="480" alt="Routed layout, run r16">
+<img src="runs/img/r17_layout.png" width="480" alt="Routed layout, run r17">
 
-Routed layout, run r16: P SRAMs in the north corners, window SRAM pairs in the south corners, pins between them.
+Routed layout, run r17 (release 1.0): P SRAMs in the north corners, window SRAM pairs in the south corners, pins
+between them.
 
-**Status: not signed off.** The RTL is frozen (commit 7051194, die 274.86 x 137.43 um, 37,774 um2 at 54%
-utilization). r16 (commit d23a3f8, the build of a clean checkout of 18c63f5 in which make ran the ECO stage and
-everything after it again) ran the whole sign-off command on the ECO's database. Every check item passed, and
-the verdict was `SIGNOFF FAIL dasyure_eq (not signed off): 27 passed; failed: clocks, electrical`, because the
-three rows of `signoff/pending` that r12 had needed found nothing failing under them any more. With the rows
-removed (commit 5d24b4f), clocks and electrical pass on the same build. A whole `make signoff` with the empty
-pending list has not yet run, so the block is not signed off. Every own check passed on r16.
+**Status: release 1.0 is commit 48e9beb, signed off.** `signoff run signoff/dasyure_eq.toml --release` on the
+build of run r17 gave `SIGNOFF PASS dasyure_eq: 30 passed; not applicable: frozen, antenna, levels, faults`, and
+every own check passed on the same build. r17 is `make signoff` from a clean checkout of 3f0d24d (flow, ECO,
+views, whole sign-off run, own checks); 48e9beb adds only that build's views and sign-off record, which the flow
+does not read. The whole sign-off run inside r17's `make signoff` itself ended `SIGNOFF FAIL dasyure_eq (not
+signed off): 28 passed; failed: rebuilt`, because the views then committed were r16's and two entries of the SS
+Liberty view differed by just over the tolerance (a pin capacitance by 1.0%, a setup value by 0.505 ps): the
+detailed route does not repeat between clean builds. The RTL is frozen (commit 7051194, die 274.86 x 137.43 um,
+37,774 um2 at 54% utilization). Record: [r17](runs/r17_release_1_0.rst).
 
 ## Targets and results
 
-Figures come from the runs named, each with its commit in [runs/](runs/index.rst). r16 is sign-off's whole
-run on the routed block of commit d23a3f8 (RTL 7051194).
+Figures come from the runs named, each with its commit in [runs/](runs/index.rst). r17 is the build of release
+1.0: `make signoff` from a clean checkout of 3f0d24d, with the release run at 48e9beb on the same build (RTL
+7051194). Both sign-off runs read the same figures.
 
 | Target | Specification | Measured | Run (commit) | State |
 |---|---|---|---|---|
-| LLRs bit-exact with the model | every burst of every run | 12 of 12 bench runs pass, on RTL and on both netlists | r16 bench and gatesim (d23a3f8) | met |
-| Update latency | at most U = 88 cycles (8 lanes) | 88 | r16 bench `workload` (d23a3f8) | met |
-| Burst cycles | at most 142 U + 800 = 13,296 | 12,998 | r16 bench `workload` (d23a3f8) | met |
-| Line and branch coverage | at least 90% | 99.2% lines, 97.9% branches | r16 (d23a3f8), and CI | met |
-| Mutants | signoff's bars | 96.7% and 95.0% caught; 2 survivors cannot reach a port | r16 (d23a3f8), [survivors](runs/mutant_survivors.rst) | met |
-| Compute clock | 850 MHz at SS 0.63 V 100 C with OCV | setup WNS +18.8 ps, TNS 0 (r12: +6.46 ps) | r16 (d23a3f8) | met |
-| Hold | no violation at any corner | +10.5 ps at FF (r12: +0.18 ps) | r16 (d23a3f8) | met |
-| Port skew | port registers within 5% of the period of the mean | 19.3 ps at SS, 22.7 ps at FF, against 58.8 (r12: 60.4 ps) | r16 (d23a3f8) | met |
-| Clock pin slew | at most 60 ps at typical | 44.3 ps (r12: 60.87 ps) | r16 (d23a3f8) | met |
-| Slew | Liberty limits | worst 0.253 ns at SS against 0.32, scan enable 0.206 ns (r12: 0.331 ns) | r16 (d23a3f8) | met |
-| Placed cells | about 52,000 | 122,834 placed as sign-off counts them, 115,047 synthesized | r16 (d23a3f8) | estimate missed, see r02 and [area by unit](runs/area_by_unit.rst) |
-| Outline | 2:1, long edge south, 54% utilization, die at most 37,800 um2 | 274.86 x 137.43 um, 37,774 um2, 54.05% | r16 (d23a3f8) | met |
-| Pins | south edge, neighbor order | all 258 in order | r16 own checks (d23a3f8) | met |
-| Scan | 12 balanced chains that shift | 899 to 900 flops each, all 12 shift | r16 own checks (d23a3f8) | met |
-| SLVT share | at most 25% of cells | 0.72% | r16 own checks (d23a3f8) | met |
-| Clock-gated flops | at least 90% | 97.69% | r16 own checks (d23a3f8) | met |
-| Idle power | at most 15% of full load | 10.80% at SS, 5.47% typical (routed, SPEF) | r16 own checks (d23a3f8) | met |
-| Quarter-load power | at most 40% of full load | 32.57% at SS, 29.18% typical (routed, SPEF) | r16 own checks (d23a3f8) | met |
-| Operand isolation | under 2% of discarded products toggle | 0.00% on RTL and routed netlist | r16 own checks (d23a3f8) | met |
-| Static IR drop | within 2% per rail | VDD 0.67%, VSS 1.88% at the integration notes' bumps (r12: 0.88%, 1.22%) | r16 (d23a3f8) | met, VSS with 0.12 points to spare |
-| Routing, LVS, antennas | sign-off | 0 router violations, LVS pass, no antenna rules in the kit | r16 (d23a3f8) | met |
-| DRC | no class beyond a stock block's | none on the 79 of 392 windows that the deck checks | r16 (d23a3f8) | met |
+| LLRs bit-exact with the model | every burst of every run | 12 of 12 bench runs pass, on RTL and on both netlists | r17 bench and gatesim (48e9beb) | met |
+| Update latency | at most U = 88 cycles (8 lanes) | 88 | r17 bench `workload` (48e9beb) | met |
+| Burst cycles | at most 142 U + 800 = 13,296 | 12,998 | r17 bench `workload` (48e9beb) | met |
+| Line and branch coverage | at least 90% | 99.2% lines, 97.9% branches | r17 (48e9beb), and CI | met |
+| Mutants | signoff's bars | 96.7% and 95.0% caught; 2 survivors cannot reach a port | r17 (48e9beb), [survivors](runs/mutant_survivors.rst) | met |
+| Compute clock | 850 MHz at SS 0.63 V 100 C with OCV | setup WNS +17.1 ps, TNS 0 (r12: +6.46 ps) | r17 (48e9beb) | met |
+| Hold | no violation at any corner | +10.7 ps at FF (r12: +0.18 ps) | r17 (48e9beb) | met |
+| Port skew | port registers within 5% of the period of the mean | 19.3 ps at SS, 22.7 ps at FF, against 58.8 (r12: 60.4 ps) | r17 (48e9beb) | met |
+| Clock pin slew | at most 60 ps at typical | 44.3 ps (r12: 60.87 ps) | r17 (48e9beb) | met |
+| Slew | Liberty limits | worst 0.253 ns at SS against 0.32, scan enable 0.208 ns (r12: 0.331 ns) | r17 (48e9beb) | met |
+| Placed cells | about 52,000 | 122,834 placed as sign-off counts them, 115,047 synthesized | r17 (48e9beb) | estimate missed, see r02 and [area by unit](runs/area_by_unit.rst) |
+| Outline | 2:1, long edge south, 54% utilization, die at most 37,800 um2 | 274.86 x 137.43 um, 37,774 um2, 54.05% | r17 (48e9beb) | met |
+| Pins | south edge, neighbor order | all 258 in order | r17 own checks (48e9beb) | met |
+| Scan | 12 balanced chains that shift | 899 to 900 flops each, all 12 shift | r17 own checks (48e9beb) | met |
+| SLVT share | at most 25% of cells | 0.72% | r17 own checks (48e9beb) | met |
+| Clock-gated flops | at least 90% | 97.69% | r17 own checks (48e9beb) | met |
+| Idle power | at most 15% of full load | 10.80% at SS, 5.47% typical (routed, SPEF) | r17 own checks (48e9beb) | met |
+| Quarter-load power | at most 40% of full load | 32.57% at SS, 29.18% typical (routed, SPEF) | r17 own checks (48e9beb) | met |
+| Operand isolation | under 2% of discarded products toggle | 0.00% on RTL and routed netlist | r17 own checks (48e9beb) | met |
+| Static IR drop | within 2% per rail | VDD 0.67%, VSS 1.88% at the integration notes' bumps (r12: 0.88%, 1.22%) | r17 (48e9beb) | met, VSS with 0.12 points to spare |
+| Routing, LVS, antennas | sign-off | 0 router violations, LVS pass, no antenna rules in the kit | r17 (48e9beb) | met |
+| DRC | no class beyond a stock block's | none on the 79 of 392 windows that the deck checks | r17 (48e9beb) | met |
 
 Power and IR figures rest on typical-only SRAM models and the specification's SRAM power, so they are
 estimates.
@@ -55,10 +59,26 @@ estimates.
 
 | Criterion of the specification | Evidence | State |
 |---|---|---|
-| Sign-off passes on the flat block | r16: every item of the whole run passes; the verdict is FAIL only on the three stale pending rows, and clocks and electrical pass without them on the same build | not yet: one whole run with the empty pending list is still to come |
-| Power ratios, gating share and isolation on the routed netlist with the bench's full-load and 25% activity | r16 own checks on the ECO's routed database with its extracted SPEF and the bench's workload, quarter and idle activity: 10.80% and 32.57% at SS, 97.69% gated, 0.00% isolation toggles | met |
-| LLRs bit-exact on every burst, burst cycles within the bound | r16 bench and gate-level runs, 12,998 cycles against 13,296 | met |
-| Placed pins in the written order | r16 own checks: all 258 pins on the south edge in the order of `flow/pin_order.txt`; CI checks the placed design on every landing | met |
+| Sign-off passes on the flat block | r17: `signoff run --release` at 48e9beb on the build of a clean checkout gives `SIGNOFF PASS` with an empty pending list; the run inside that build's `make signoff` failed only `[[rebuilt]]` against r16's views | met at release 1.0; a rebuild may miss `[[rebuilt]]` (see below) |
+| Power ratios, gating share and isolation on the routed netlist with the bench's full-load and 25% activity | r17 own checks on the ECO's routed database with its extracted SPEF and the bench's workload, quarter and idle activity: 10.80% and 32.57% at SS, 97.69% gated, 0.00% isolation toggles | met |
+| LLRs bit-exact on every burst, burst cycles within the bound | r17 bench and gate-level runs, 12,998 cycles against 13,296 | met |
+| Placed pins in the written order | r17 own checks: all 258 pins on the south edge in the order of `flow/pin_order.txt`; CI checks the placed design on every landing | met |
+
+## Open points
+
+- The detailed route does not repeat exactly between builds on 8 threads (r15 and r17: 666,622 and 666,617 um
+  from the same flow inputs). The whole sign-off run compares the committed views with the rebuilt ones to 1% or
+  0.5 ps, so a clean rebuild can fail `[[rebuilt]]` on a few register port entries of the Liberty views, as
+  r17's own `make signoff` did against r16's views. [r17](runs/r17_release_1_0.rst) gives the router repeat
+  test.
+- VSS static drop is 1.88% against the 2% share, set by a clock buffer in the south-west window SRAM channel.
+- The Liberty views carry no derates: the top must derate the instance and keep the margins that the
+  integration notes give at the ports.
+- Power and IR figures rest on the SRAMs' typical-only views and the specification's SRAM power, so they are
+  estimates.
+- The DRC deck runs on 79 of the die's 392 windows.
+- Carried state above about 20 dB SNR can lose positive definiteness of P (specification, "Carried state at high
+  SNR"); software should set carry only below about 20 dB.
 
 ## Building and testing
 
@@ -74,7 +94,8 @@ Verilator 5.046, Icarus Verilog, KLayout, and the `signoff` command, which is th
 | `make eco` | the ECO stage on the routed database, in a flow variant of its own: clock arrivals and clock pin slew first, then slew, setup and hold with 3 ps margins on extracted parasitics of every corner. A round that changes nothing hands on its input; one that changes something routes the whole block again (about 1.5 h), since the router with every old wire kept outgrew the machine's memory (r14) |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, SS and FF Liberty with the outline area, scan netlist, SPEF, SDC, pin order, scan chain description and area by unit; `make power-table` and `make views-accuracy` add the power and IR table and the models' accuracy against the flat block |
 | `make checks` | the project's own checks on the final database (floorplan and pins, scan shift, reset unknowns, power ratios, gating and SLVT share, operand isolation); `make checks-bad-inputs` shows each failing on a bad input |
-| `make signoff` | everything from a clean checkout: the flow, the ECO, the views, `signoff run signoff/dasyure_eq.toml` in every mode at every corner (which also compares the committed views in `views/` with the new ones), `make checks`, the power table and the models' accuracy, all on the ECO's database. On 8 threads (r15 and r16): flow 2 h 25 min with a detailed route of 1 h 39 min and 37.6 GB, ECO 16 min, views 5 min, sign-off command 20 min, own checks 43 min, power table and accuracy 7 min |
+| `make signoff` | everything from a clean checkout: the flow, the ECO, the views, `signoff run signoff/dasyure_eq.toml` in every mode at every corner (which also compares the committed views in `views/` with the new ones), `make checks`, the power table and the models' accuracy, all on the ECO's database. On 8 threads (r17): 3 h 47 min in all; flow 2 h 18 min with a detailed route of 1 h 35 min and 35.8 GB, ECO 20 min, views 6 min, sign-off command 22 min, own checks 36 min, power table and accuracy 6 min |
+| `signoff run signoff/dasyure_eq.toml --release --out build/signoff_release` | the release run on a finished build: every check and the release bars (19 min in r17) |
 
 `.ci/run` installs what is missing and runs `make ci`.
 
