@@ -22,7 +22,17 @@ RESULTS    := $(FLOW_BUILD)/results/asap7/dasyure_eq/base
 DONT_USE_CELLS       := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 SYNTH_DONT_USE_CELLS := $(DONT_USE_CELLS) *_ASAP7_75t_SL
 
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's tools run with address-space randomization off. Their databases
+# keep some objects in address order, and two builds of one checkout differed
+# from global placement on while randomization was on; the run record of r17
+# gives the test, and the run record of r18 the repeat of the whole flow.
+# Where the system refuses it, the flow runs with randomization on and says so.
+NO_ASLR := $(shell setarch $$(uname -m) -R true 2>/dev/null && echo setarch $$(uname -m) -R)
+ifeq ($(NO_ASLR),)
+$(warning address-space randomization stays on: setarch -R is refused here, so two builds may not repeat)
+endif
+
+orfs = $(NO_ASLR) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
   WORK_HOME=$(abspath $(FLOW_BUILD)) \
@@ -270,7 +280,7 @@ VIEWS_LOGS       := $(VIEWS_WORK)/logs
 VIEWS_VARS       := $(VIEWS_WORK)/objects/asap7/dasyure_eq/base/vars.tcl
 VIEWS_SESSION     = FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(VIEWS_VARS) VIEWS=$(VIEWS) VIEWS_ODB=$(VIEWS_ODB) \
   VIEWS_PARASITICS=$(VIEWS_PARASITICS) VIEWS_MODEL_SDC=$(VIEWS_WORK)/model.sdc \
-  timeout 3600 openroad -threads $(VIEWS_THREADS) -no_init -no_splash -exit
+  timeout 3600 $(NO_ASLR) openroad -threads $(VIEWS_THREADS) -no_init -no_splash -exit
 
 .PHONY: views
 views: $(addprefix $(VIEWS)/dasyure_eq,.lef _pins.txt .v _ss.lib _ff.lib _ss.spef _ff.spef .sdc .gds _scan.txt _area.csv)
