@@ -12,10 +12,13 @@ Views
 
 ``make views`` writes the hand-off views from the ECO's final database into ``build/views/``. The views that a
 rebuild must repeat are also committed in ``views/``, and every whole sign-off run compares them with the ones
-it has just built. The committed views are those of release 1.0 (commit 48e9beb), built in run r17. The detailed
-route does not repeat exactly, so a rebuild's Liberty views can differ from them by slightly more than the
-comparison's 1% or 0.5 ps at a few register port entries (run record "r17: make signoff from a clean checkout,
-and the release 1.0 sign-off").
+it has just built. The committed views are those of release 1.0 (commit 48e9beb), built in run r17. Run r18,
+a clean rebuild of commit 3b4a434 with the flow's address-space randomization off, built views equal to them
+byte for byte (run record "r18: make signoff from a clean checkout, with the flow's address-space
+randomization off"). Where a rebuild does not repeat the route, for example where the system refuses
+``setarch -R``, its Liberty views can differ from the committed ones by slightly more than the comparison's 1%
+or 0.5 ps at a few register port entries (run record "r17: make signoff from a clean checkout, and the release
+1.0 sign-off").
 
 .. list-table::
    :header-rows: 1

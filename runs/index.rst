@@ -199,10 +199,21 @@ taken with ideal clocks and is only a guide. Areas are standard cells without th
      - +10.7
      - 0
      - 0 router, 0 deck
+   * - r18
+     - 7051194
+     - 8
+     - ``make signoff`` from a clean checkout (3b4a434), ``SIGNOFF PASS`` in the run itself; r17's route repeated
+     - 122,834
+     - 15,734
+     - +17.1
+     - 0.0
+     - +10.7
+     - 0
+     - 0 router, 0 deck
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run. It is written by
-``signoff run signoff/dasyure_eq.toml --record`` (r17, the whole run inside ``make signoff``) and is not edited
-by hand.
+``signoff run signoff/dasyure_eq.toml --record`` (r17, the whole run inside ``make signoff``; r18's run recorded
+the same file byte for byte) and is not edited by hand.
 
 Records
 =======
@@ -228,3 +239,4 @@ Records
 - :doc:`power_table`: power and IR drop of r12 for the top level.
 - :doc:`r15_r16_clean_closure`: r15 and r16, ``make signoff`` from a clean checkout with the ECO stage; every sign-off item passes, and the three stale pending rows are removed.
 - :doc:`r17_release_1_0`: r17, ``make signoff`` from a clean checkout of 3f0d24d and the release run at 48e9beb (release 1.0, ``SIGNOFF PASS``); the router repeat test.
+- :doc:`r18_repeatable_signoff`: r18, ``make signoff`` from a clean checkout of 3b4a434 with the flow's address-space randomization off: ``SIGNOFF PASS`` in the run itself, the route and views of r17 repeated byte for byte.

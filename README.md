@@ -6,51 +6,51 @@ midamble and on decisions over the data symbols, and sends 6-bit LLRs scaled by 
 to the channel decoder. It is one flat ASAP7 hard macro (`dasyure_eq`) with six SRAMs, clocked at 850 MHz, with
 a 200 MHz register port. The block has one level, so its flat timing is the sign-off run itself.
 
-<img src="runs/img/r17_layout.png" width="480" alt="Routed layout, run r17">
+<img src="runs/img/r18_layout.png" width="480" alt="Routed layout, run r18">
 
-Routed layout, run r17 (release 1.0): P SRAMs in the north corners, window SRAM pairs in the south corners, pins
-between them.
+Routed layout, run r18 (commit 3b4a434): P SRAMs in the north corners, window SRAM pairs in the south corners,
+pins between them.
 
-**Status: release 1.0 is commit 48e9beb, signed off.** `signoff run signoff/dasyure_eq.toml --release` on the
-build of run r17 gave `SIGNOFF PASS dasyure_eq: 30 passed; not applicable: frozen, antenna, levels, faults`, and
-every own check passed on the same build. r17 is `make signoff` from a clean checkout of 3f0d24d (flow, ECO,
-views, whole sign-off run, own checks); 48e9beb adds only that build's views and sign-off record, which the flow
-does not read. The whole sign-off run inside r17's `make signoff` itself ended `SIGNOFF FAIL dasyure_eq (not
-signed off): 28 passed; failed: rebuilt`, because the views then committed were r16's and two entries of the SS
-Liberty view differed by just over the tolerance (a pin capacitance by 1.0%, a setup value by 0.505 ps): the
-detailed route does not repeat between clean builds. The RTL is frozen (commit 7051194, die 274.86 x 137.43 um,
-37,774 um2 at 54% utilization). Record: [r17](runs/r17_release_1_0.rst).
+**Status: signed off. `make signoff` from a clean checkout of commit 3b4a434 (run r18) gave `SIGNOFF PASS
+dasyure_eq: 29 passed; not applicable: frozen, antenna, levels, faults, record` with `signoff/pending` empty,
+and every own check passed on the same build.** The flow now runs its tools with address-space randomization
+off (`setarch -R`). r18's databases equal r17's byte for byte from synthesis to the clock tree and from the
+detailed route on (the global route's differ in a few bytes), so the committed views passed `[[rebuilt]]`
+unchanged. Release 1.0 is commit 48e9beb, built by r17; besides docs and run records, 3b4a434 changes only the
+way the Makefile starts the tools, and r18 built the same views from it. The RTL is frozen (commit 7051194, die
+274.86 x 137.43 um, 37,774 um2 at 54% utilization). Records: [r18](runs/r18_repeatable_signoff.rst),
+[r17](runs/r17_release_1_0.rst).
 
 ## Targets and results
 
-Figures come from the runs named, each with its commit in [runs/](runs/index.rst). r17 is the build of release
-1.0: `make signoff` from a clean checkout of 3f0d24d, with the release run at 48e9beb on the same build (RTL
-7051194). Both sign-off runs read the same figures.
+Figures come from the runs named, each with its commit in [runs/](runs/index.rst). r18 is `make signoff` from a
+clean checkout of 3b4a434 (RTL 7051194). Its databases from the detailed route on, its views and every figure of
+its sign-off run equal those of r17, the build of release 1.0.
 
 | Target | Specification | Measured | Run (commit) | State |
 |---|---|---|---|---|
-| LLRs bit-exact with the model | every burst of every run | 12 of 12 bench runs pass, on RTL and on both netlists | r17 bench and gatesim (48e9beb) | met |
-| Update latency | at most U = 88 cycles (8 lanes) | 88 | r17 bench `workload` (48e9beb) | met |
-| Burst cycles | at most 142 U + 800 = 13,296 | 12,998 | r17 bench `workload` (48e9beb) | met |
-| Line and branch coverage | at least 90% | 99.2% lines, 97.9% branches | r17 (48e9beb), and CI | met |
-| Mutants | signoff's bars | 96.7% and 95.0% caught; 2 survivors cannot reach a port | r17 (48e9beb), [survivors](runs/mutant_survivors.rst) | met |
-| Compute clock | 850 MHz at SS 0.63 V 100 C with OCV | setup WNS +17.1 ps, TNS 0 (r12: +6.46 ps) | r17 (48e9beb) | met |
-| Hold | no violation at any corner | +10.7 ps at FF (r12: +0.18 ps) | r17 (48e9beb) | met |
-| Port skew | port registers within 5% of the period of the mean | 19.3 ps at SS, 22.7 ps at FF, against 58.8 (r12: 60.4 ps) | r17 (48e9beb) | met |
-| Clock pin slew | at most 60 ps at typical | 44.3 ps (r12: 60.87 ps) | r17 (48e9beb) | met |
-| Slew | Liberty limits | worst 0.253 ns at SS against 0.32, scan enable 0.208 ns (r12: 0.331 ns) | r17 (48e9beb) | met |
-| Placed cells | about 52,000 | 122,834 placed as sign-off counts them, 115,047 synthesized | r17 (48e9beb) | estimate missed, see r02 and [area by unit](runs/area_by_unit.rst) |
-| Outline | 2:1, long edge south, 54% utilization, die at most 37,800 um2 | 274.86 x 137.43 um, 37,774 um2, 54.05% | r17 (48e9beb) | met |
-| Pins | south edge, neighbor order | all 258 in order | r17 own checks (48e9beb) | met |
-| Scan | 12 balanced chains that shift | 899 to 900 flops each, all 12 shift | r17 own checks (48e9beb) | met |
-| SLVT share | at most 25% of cells | 0.72% | r17 own checks (48e9beb) | met |
-| Clock-gated flops | at least 90% | 97.69% | r17 own checks (48e9beb) | met |
-| Idle power | at most 15% of full load | 10.80% at SS, 5.47% typical (routed, SPEF) | r17 own checks (48e9beb) | met |
-| Quarter-load power | at most 40% of full load | 32.57% at SS, 29.18% typical (routed, SPEF) | r17 own checks (48e9beb) | met |
-| Operand isolation | under 2% of discarded products toggle | 0.00% on RTL and routed netlist | r17 own checks (48e9beb) | met |
-| Static IR drop | within 2% per rail | VDD 0.67%, VSS 1.88% at the integration notes' bumps (r12: 0.88%, 1.22%) | r17 (48e9beb) | met, VSS with 0.12 points to spare |
-| Routing, LVS, antennas | sign-off | 0 router violations, LVS pass, no antenna rules in the kit | r17 (48e9beb) | met |
-| DRC | no class beyond a stock block's | none on the 79 of 392 windows that the deck checks | r17 (48e9beb) | met |
+| LLRs bit-exact with the model | every burst of every run | 12 of 12 bench runs pass, on RTL and on both netlists | r18 bench and gatesim (3b4a434) | met |
+| Update latency | at most U = 88 cycles (8 lanes) | 88 | r18 bench `workload` (3b4a434) | met |
+| Burst cycles | at most 142 U + 800 = 13,296 | 12,998 | r18 bench `workload` (3b4a434) | met |
+| Line and branch coverage | at least 90% | 99.2% lines, 97.9% branches | r18 (3b4a434), and CI | met |
+| Mutants | signoff's bars | 96.7% and 95.0% caught; 2 survivors cannot reach a port | r18 (3b4a434), [survivors](runs/mutant_survivors.rst) | met |
+| Compute clock | 850 MHz at SS 0.63 V 100 C with OCV | setup WNS +17.1 ps, TNS 0 (r12: +6.46 ps) | r18 (3b4a434) | met |
+| Hold | no violation at any corner | +10.7 ps at FF (r12: +0.18 ps) | r18 (3b4a434) | met |
+| Port skew | port registers within 5% of the period of the mean | 19.3 ps at SS, 22.7 ps at FF, against 58.8 (r12: 60.4 ps) | r18 (3b4a434) | met |
+| Clock pin slew | at most 60 ps at typical | 44.3 ps (r12: 60.87 ps) | r18 (3b4a434) | met |
+| Slew | Liberty limits | worst 0.253 ns at SS against 0.32, scan enable 0.208 ns (r12: 0.331 ns) | r18 (3b4a434) | met |
+| Placed cells | about 52,000 | 122,834 placed as sign-off counts them, 115,047 synthesized | r18 (3b4a434) | estimate missed, see r02 and [area by unit](runs/area_by_unit.rst) |
+| Outline | 2:1, long edge south, 54% utilization, die at most 37,800 um2 | 274.86 x 137.43 um, 37,774 um2, 54.05% | r18 (3b4a434) | met |
+| Pins | south edge, neighbor order | all 258 in order | r18 own checks (3b4a434) | met |
+| Scan | 12 balanced chains that shift | 899 to 900 flops each, all 12 shift | r18 own checks (3b4a434) | met |
+| SLVT share | at most 25% of cells | 0.72% | r18 own checks (3b4a434) | met |
+| Clock-gated flops | at least 90% | 97.69% | r18 own checks (3b4a434) | met |
+| Idle power | at most 15% of full load | 10.80% at SS, 5.47% typical (routed, SPEF) | r18 own checks (3b4a434) | met |
+| Quarter-load power | at most 40% of full load | 32.57% at SS, 29.18% typical (routed, SPEF) | r18 own checks (3b4a434) | met |
+| Operand isolation | under 2% of discarded products toggle | 0.00% on RTL and routed netlist | r18 own checks (3b4a434) | met |
+| Static IR drop | within 2% per rail | VDD 0.67%, VSS 1.88% at the integration notes' bumps (r12: 0.88%, 1.22%) | r18 (3b4a434) | met, VSS with 0.12 points to spare |
+| Routing, LVS, antennas | sign-off | 0 router violations, LVS pass, no antenna rules in the kit | r18 (3b4a434) | met |
+| DRC | no class beyond a stock block's | none on the 79 of 392 windows that the deck checks | r18 (3b4a434) | met |
 
 Power and IR figures rest on typical-only SRAM models and the specification's SRAM power, so they are
 estimates.
@@ -59,18 +59,18 @@ estimates.
 
 | Criterion of the specification | Evidence | State |
 |---|---|---|
-| Sign-off passes on the flat block | r17: `signoff run --release` at 48e9beb on the build of a clean checkout gives `SIGNOFF PASS` with an empty pending list; the run inside that build's `make signoff` failed only `[[rebuilt]]` against r16's views | met at release 1.0; a rebuild may miss `[[rebuilt]]` (see below) |
-| Power ratios, gating share and isolation on the routed netlist with the bench's full-load and 25% activity | r17 own checks on the ECO's routed database with its extracted SPEF and the bench's workload, quarter and idle activity: 10.80% and 32.57% at SS, 97.69% gated, 0.00% isolation toggles | met |
-| LLRs bit-exact on every burst, burst cycles within the bound | r17 bench and gate-level runs, 12,998 cycles against 13,296 | met |
-| Placed pins in the written order | r17 own checks: all 258 pins on the south edge in the order of `flow/pin_order.txt`; CI checks the placed design on every landing | met |
+| Sign-off passes on the flat block | r18: `make signoff` from a clean checkout of 3b4a434 gives `SIGNOFF PASS` with an empty pending list, `[[rebuilt]]` included | met |
+| Power ratios, gating share and isolation on the routed netlist with the bench's full-load and 25% activity | r18 own checks on the ECO's routed database with its extracted SPEF and the bench's workload, quarter and idle activity: 10.80% and 32.57% at SS, 97.69% gated, 0.00% isolation toggles | met |
+| LLRs bit-exact on every burst, burst cycles within the bound | r18 bench and gate-level runs, 12,998 cycles against 13,296 | met |
+| Placed pins in the written order | r18 own checks: all 258 pins on the south edge in the order of `flow/pin_order.txt`; CI checks the placed design on every landing | met |
 
 ## Open points
 
-- The detailed route does not repeat exactly between builds on 8 threads (r15 and r17: 666,622 and 666,617 um
-  from the same flow inputs). The whole sign-off run compares the committed views with the rebuilt ones to 1% or
-  0.5 ps, so a clean rebuild can fail `[[rebuilt]]` on a few register port entries of the Liberty views, as
-  r17's own `make signoff` did against r16's views. [r17](runs/r17_release_1_0.rst) gives the router repeat
-  test.
+- Builds repeat only as far as r18 shows: under `setarch -R` three runs gave equal databases through the clock
+  tree and one whole flow repeated r17's route byte for byte, but the three global route databases still differ
+  in a few bytes whose source was not found ([r18](runs/r18_repeatable_signoff.rst)). Where the system refuses
+  `setarch -R`, the Makefile warns and the flow runs with randomization on; there a clean rebuild can miss
+  `[[rebuilt]]` by a hair on the Liberty views, as r17's own `make signoff` did against r16's views.
 - VSS static drop is 1.88% against the 2% share, set by a clock buffer in the south-west window SRAM channel.
 - The Liberty views carry no derates: the top must derate the instance and keep the margins that the
   integration notes give at the ports.
@@ -83,7 +83,8 @@ estimates.
 ## Building and testing
 
 The tools come with the machine: OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, OpenROAD,
-Verilator 5.046, Icarus Verilog, KLayout, and the `signoff` command, which is the project's sign-off. Only
+Verilator 5.046, Icarus Verilog, KLayout, `setarch` (util-linux), and the `signoff` command, which is the
+project's sign-off. Only
 `SIGNOFF PASS` from `signoff run signoff/dasyure_eq.toml` signs the block off.
 
 | Command | What it does |
@@ -94,7 +95,7 @@ Verilator 5.046, Icarus Verilog, KLayout, and the `signoff` command, which is th
 | `make eco` | the ECO stage on the routed database, in a flow variant of its own: clock arrivals and clock pin slew first, then slew, setup and hold with 3 ps margins on extracted parasitics of every corner. A round that changes nothing hands on its input; one that changes something routes the whole block again (about 1.5 h), since the router with every old wire kept outgrew the machine's memory (r14) |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, SS and FF Liberty with the outline area, scan netlist, SPEF, SDC, pin order, scan chain description and area by unit; `make power-table` and `make views-accuracy` add the power and IR table and the models' accuracy against the flat block |
 | `make checks` | the project's own checks on the final database (floorplan and pins, scan shift, reset unknowns, power ratios, gating and SLVT share, operand isolation); `make checks-bad-inputs` shows each failing on a bad input |
-| `make signoff` | everything from a clean checkout: the flow, the ECO, the views, `signoff run signoff/dasyure_eq.toml` in every mode at every corner (which also compares the committed views in `views/` with the new ones), `make checks`, the power table and the models' accuracy, all on the ECO's database. On 8 threads (r17): 3 h 47 min in all; flow 2 h 18 min with a detailed route of 1 h 35 min and 35.8 GB, ECO 20 min, views 6 min, sign-off command 22 min, own checks 36 min, power table and accuracy 6 min |
+| `make signoff` | everything from a clean checkout: the flow, the ECO, the views, `signoff run signoff/dasyure_eq.toml` in every mode at every corner (which also compares the committed views in `views/` with the new ones), `make checks`, the power table and the models' accuracy, all on the ECO's database. On 8 threads (r18, with other runs beside it from placement into the detailed route): 4 h 10 min in all; flow 2 h 31 min with a detailed route of 1 h 42 min and 35.8 GB, ECO 21 min, views 7 min, sign-off command 22 min, own checks 42 min, power table and accuracy 7 min. r17 took 3 h 47 min |
 | `signoff run signoff/dasyure_eq.toml --release --out build/signoff_release` | the release run on a finished build: every check and the release bars (19 min in r17) |
 
 `.ci/run` installs what is missing and runs `make ci`.
@@ -109,7 +110,7 @@ Verilator 5.046, Icarus Verilog, KLayout, and the `signoff` command, which is th
 | `tb/` | the self-checking top-level bench and the SRAM simulation models |
 | `constraints/` | the SDC for both modes, and the shift mode's own exception |
 | `flow/` | the flow configuration, its Tcl hooks, the ECO rounds, the view scripts and the pin order |
-| `scripts/` | the flow's own checks, the project's own sign-off scripts and the hand-off reports |
+| `scripts/` | the flow's own checks, the project's own sign-off scripts, the hand-off reports and the comparison of two builds (`scripts/repeat`) |
 | `views/` | the release's LEF, Liberty, pin order and scan chain description, generated by `make views` |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | the table of runs and their records |

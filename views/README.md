@@ -10,4 +10,4 @@ sign-off run compares each with the one it has just built (`[[rebuilt]]` in the 
 | `dasyure_eq_ss.lib`, `dasyure_eq_ff.lib` | `flow/views/timing.tcl` (OpenROAD `write_timing_model`, one corner a session, outline area) |
 | `dasyure_eq_scan.txt` | `scripts/views/scan_description.tcl` |
 
-These are the views of r17, the release 1.0 build (a clean checkout of commit 3f0d24d). The GDS, SPEF, netlists and databases are not committed.
+These are the views of r17, the release 1.0 build (a clean checkout of commit 3f0d24d). r18, a clean checkout of commit 3b4a434, rebuilt every one of them byte for byte. The GDS, SPEF, netlists and databases are not committed.
