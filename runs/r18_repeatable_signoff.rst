@@ -215,6 +215,22 @@ simulation's time, two are the hashes of the committed Liberty views (r17's run 
 the GDS (header dates); the rest are ``[[rebuilt]]``'s item and group status and the verdict, which r17 failed
 and r18 passes. Every figure of the design is the same as r17's.
 
+The release run (commit 4dc83f1)
+================================
+
+Commit 4dc83f1 adds this record, r18's layout picture, the comparison scripts and the README's figures from r18;
+the flow reads none of them, so r18's build is also its build. ``signoff run signoff/dasyure_eq.toml --release -j
+8 --out build/signoff_release`` ran on r18's build at that commit from 01:06 to 01:26 (1,198 s), with nothing
+else on the machine::
+
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   ...
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS dasyure_eq: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its ``report.json`` gives ``verdict`` PASS and ``release`` true, and its figures line equals that of the run of
+make signoff.
+
 Figures against r12
 ===================
 

@@ -12,14 +12,14 @@ Routed layout, run r18 (commit 3b4a434): P SRAMs in the north corners, window SR
 pins between them.
 
 **Status: signed off. `make signoff` from a clean checkout of commit 3b4a434 (run r18) gave `SIGNOFF PASS
-dasyure_eq: 29 passed; not applicable: frozen, antenna, levels, faults, record` with `signoff/pending` empty,
-and every own check passed on the same build.** The flow now runs its tools with address-space randomization
-off (`setarch -R`). r18's databases equal r17's byte for byte from synthesis to the clock tree and from the
-detailed route on (the global route's differ in a few bytes), so the committed views passed `[[rebuilt]]`
-unchanged. Release 1.0 is commit 48e9beb, built by r17; besides docs and run records, 3b4a434 changes only the
-way the Makefile starts the tools, and r18 built the same views from it. The RTL is frozen (commit 7051194, die
-274.86 x 137.43 um, 37,774 um2 at 54% utilization). Records: [r18](runs/r18_repeatable_signoff.rst),
-[r17](runs/r17_release_1_0.rst).
+dasyure_eq: 29 passed; not applicable: frozen, antenna, levels, faults, record` with `signoff/pending` empty, and
+every own check passed on the same build; the release run on that build at commit 4dc83f1 also passed.** The flow
+now runs its tools with address-space randomization off (`setarch -R`). r18's databases equal r17's byte for byte
+from synthesis to the clock tree and from the detailed route on (the global route's differ in a few bytes), so the
+committed views passed `[[rebuilt]]` unchanged. Release 1.0 is commit 48e9beb, built by r17; besides docs and run
+records, 3b4a434 changes only the way the Makefile starts the tools, and r18 built the same views from it. The RTL
+is frozen (commit 7051194, die 274.86 x 137.43 um, 37,774 um2 at 54% utilization). Records:
+[r18](runs/r18_repeatable_signoff.rst), [r17](runs/r17_release_1_0.rst).
 
 ## Targets and results
 
@@ -59,7 +59,7 @@ estimates.
 
 | Criterion of the specification | Evidence | State |
 |---|---|---|
-| Sign-off passes on the flat block | r18: `make signoff` from a clean checkout of 3b4a434 gives `SIGNOFF PASS` with an empty pending list, `[[rebuilt]]` included | met |
+| Sign-off passes on the flat block | r18: `make signoff` from a clean checkout of 3b4a434 gives `SIGNOFF PASS` with an empty pending list, `[[rebuilt]]` included; the release run on the same build at 4dc83f1 passes too | met |
 | Power ratios, gating share and isolation on the routed netlist with the bench's full-load and 25% activity | r18 own checks on the ECO's routed database with its extracted SPEF and the bench's workload, quarter and idle activity: 10.80% and 32.57% at SS, 97.69% gated, 0.00% isolation toggles | met |
 | LLRs bit-exact on every burst, burst cycles within the bound | r18 bench and gate-level runs, 12,998 cycles against 13,296 | met |
 | Placed pins in the written order | r18 own checks: all 258 pins on the south edge in the order of `flow/pin_order.txt`; CI checks the placed design on every landing | met |
@@ -96,7 +96,7 @@ project's sign-off. Only
 | `make views` | the hand-off views in `build/views`: GDS, LEF, SS and FF Liberty with the outline area, scan netlist, SPEF, SDC, pin order, scan chain description and area by unit; `make power-table` and `make views-accuracy` add the power and IR table and the models' accuracy against the flat block |
 | `make checks` | the project's own checks on the final database (floorplan and pins, scan shift, reset unknowns, power ratios, gating and SLVT share, operand isolation); `make checks-bad-inputs` shows each failing on a bad input |
 | `make signoff` | everything from a clean checkout: the flow, the ECO, the views, `signoff run signoff/dasyure_eq.toml` in every mode at every corner (which also compares the committed views in `views/` with the new ones), `make checks`, the power table and the models' accuracy, all on the ECO's database. On 8 threads (r18, with other runs beside it from placement into the detailed route): 4 h 10 min in all; flow 2 h 31 min with a detailed route of 1 h 42 min and 35.8 GB, ECO 21 min, views 7 min, sign-off command 22 min, own checks 42 min, power table and accuracy 7 min. r17 took 3 h 47 min |
-| `signoff run signoff/dasyure_eq.toml --release --out build/signoff_release` | the release run on a finished build: every check and the release bars (19 min in r17) |
+| `signoff run signoff/dasyure_eq.toml --release --out build/signoff_release` | the release run on a finished build: every check and the release bars (20 min at `-j 8` in r18, at commit 4dc83f1) |
 
 `.ci/run` installs what is missing and runs `make ci`.
 
