@@ -164,6 +164,10 @@ and the global route's few differing bytes show that the databases are not yet f
 the Makefile keeps ``setarch -R`` because every run under it so far (three to the clock tree, one through the
 whole flow) repeated.
 
+CI on commit f285ba9 (``.ci/run`` in a fresh clone in another folder, empty environment, 8 threads, 1,016 s,
+passed) ran the flow to global placement under ``setarch -R`` as well; its ``1_synth.odb``, ``2_floorplan.odb`` and
+``3_3_place_gp.odb`` are byte-equal to r18's.
+
 Where the system refuses ``setarch -R`` (some containers do), the Makefile says so in a warning and the flow
 runs with randomization on; a build there may then not repeat, as before.
 
