@@ -392,3 +392,15 @@ views-accuracy: $(addprefix $(VIEWS)/dasyure_eq,.lef _ss.lib _ff.lib _ss.spef _f
 	  --model-sdc $(VIEWS_WORK)/model.sdc --flow-vars $(VIEWS_VARS) --work $(VIEWS_WORK)/accuracy \
 	  --threads $(VIEWS_THREADS)
 .NOTPARALLEL: views-accuracy
+
+# RELEASE 1.1 ECO
+# The release 1.1 changes are patches under eco/patches, applied to a copy of the committed tree in
+# build/eco/source. The patched model check runs inside that copy and writes its own build folder there.
+ECO_SOURCE := build/eco/source
+
+.PHONY: eco-source eco-model
+eco-source:
+	bash eco/apply.sh $(ECO_SOURCE)
+
+eco-model: eco-source
+	cd $(ECO_SOURCE) && bash tests/model/run.sh

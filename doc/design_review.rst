@@ -148,3 +148,56 @@ Second reading
      - medium
      - The configuration is copied into the buffer's record when the burst's first transfer is accepted.
      - ``config``
+
+Release 1.1: carried-state guard
+================================
+
+The guard's plan was read against release 1.0's specification and RTL, and five cases failed. The review also
+worked through these cases without a fault: two contexts interleaved while a filter job is handed over during
+the next training, carry toggled between bursts, a trip in the first update and on a fresh burst, resets of
+either domain in mid-burst, scan shift and the gated share, the denominator tap as a registered sum ahead of the
+floor, the update and burst budgets, the free register index, and new cells placed without moving old ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1. In update 141 row 15 is written in the last step of the update, and V was set on that same edge, a
+       cycle before a diagonal tap could register the row's sign. A carried burst whose only negative diagonal
+       was row 15 of its last update was erased yet left V set, so the next burst carried the failed P.
+     - high
+     - V is set only once the trip flag has settled after the last row write, and only if the burst did not
+       trip.
+     - a bench case that trips on row 15 of update 141 and checks the context's next burst against the model
+       as a fresh start
+   * - G2. The ECO's edit routed with every old wire kept would repeat the out-of-memory failure of release
+       1.0's closure (killed at 44 GB), and a goal on rerouted nets set from the size of the change would fail
+       on the first run.
+     - high
+     - The edit is routed as the timing rounds are, from the global route's guides with the signal wires
+       cleared, and rerouted nets get no goal. Cells added and cells moved keep theirs.
+     - the ECO's run record, with the router's peak memory and the figures of the frozen-database check
+   * - G3. With the new flops stitched only into the 899-flop chains, 18 flops would bring them to 902 against
+       900.
+     - medium
+     - n new flops are spread so that every chain holds the floor or ceiling of (10,794 + n)/12, inside the
+       chains, and in chain 11 ahead of the lockup latch.
+     - the scan shift check and the chain description, both on the ECO's database
+   * - G4. The model acceptance could not fail: its margin was to be set after the measurement, and erasures
+       were only counted, so a guard that erased most carried bursts at 25 dB would pass.
+     - medium
+     - The bounds are fixed in the specification ahead of the run: no trip at 20 dB or below, at most two more
+       hard-decision errors than an unguarded fresh start in a burst that is not erased, and at most 5% erased
+       at every point from 25 to 40 dB.
+     - the model self-check of the patched copy (m = 4, 6 and 8, 20 to 40 dB, 300 bursts a point), which was
+       also run with a limit that trips at 20 dB, with every trip erased and with the erasure removed, and
+       failed each time
+   * - G5. Saturation of the trip count needs 255 trips of one context, far more than a bench run reaches, so
+       mutants of the saturation would survive.
+     - medium
+     - The count register is writable, and a write loads both counts.
+     - a bench case that writes 254, sees two trips leave the count at 255, then clears it with a write

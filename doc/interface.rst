@@ -239,9 +239,21 @@ are ignored. Reset values apply after a compute reset.
      - RO
      - 0
      - [31:0] bursts whose last LLR beat was accepted since the compute reset, wrapping
+   * - 0x0B
+     - ``TRIPS``
+     - RW
+     - 0
+     - [7:0] tripped bursts of context 0, [15:8] of context 1, each saturating at 255 (release 1.1 only)
 
 A write of m outside 4 to 8 stores the nearest bound, and a read returns the stored value. Unused bits read as 0.
 Buffer state codes are those of *Dasyure-EQ specification*, section Burst control.
+
+``TRIPS`` exists from release 1.1, and in releases 1.0 and 1.0.1 index 0x0B reads 0 like any unlisted address.
+A context's count goes up by one for every burst of that context that trips the carried-state guard, erased or
+not, in the ``clk`` cycle in which the burst's training ends. It holds at 255. A write loads both counts from
+bits 15:0, so software can clear them and a testbench can preload a count near saturation. The compute reset
+clears both counts, and ``STATUS`` is the same in every release. The guard itself is described in *Dasyure-EQ
+specification*, section Carried-state guard.
 
 Where requests meet
 -------------------
@@ -263,6 +275,8 @@ Where requests meet
      - trained and sent in the order their first transfers arrived
    * - both buffers of context c busy and a context-c burst offered
      - ``smp_ready`` stays low at the boundary until a buffer is free in both contexts
+   * - a ``TRIPS`` write and the end of a tripped burst's training in the same ``clk`` cycle
+     - the written value is loaded and that trip is not counted
 
 Resets
 ======
@@ -299,5 +313,7 @@ Integration notes
   burst to be finished.
 - The channel decoder must drop a burst whose LLR beats stop at a compute reset. Beats of later bursts carry
   their own tags.
+- From release 1.1 the channel decoder receives a burst erased by the carried-state guard as eight ordinary beats
+  whose LLRs are all 0.
 - The register master resets together with ``rst_reg_n``, or waits for ``reg_ack`` to be low before its first
   request.

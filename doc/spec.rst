@@ -253,8 +253,12 @@ self-check shows it at 30 dB within 40 bursts for m = 4, 6 and 8, and at 25 dB o
 over 300 bursts. It holds at 20 dB over 300 bursts, and fresh starts hold up to 40 dB. The likely cause is the
 eigenvalue spread of the widely-linear regressor at two samples a symbol, whose noise-only directions grow in P
 until 16-bit row mantissas no longer hold the small eigenvalues. The arithmetic above is kept as it is, so model
-and RTL agree, and we list this as an open weakness. Until the arithmetic gains a bound, software should
-set carry only below about 20 dB SNR, the range that the self-check covers.
+and RTL agree, and we list this as an open weakness of releases 1.0 and 1.0.1. In those releases software
+should set carry only below about 20 dB SNR, the range that the self-check covers.
+
+Release 1.1 removes the restriction. Its carried-state guard (section Carried-state guard) drops the carried
+state of a burst whose P shows the failure or its onset, so carry may be set at any SNR. The arithmetic itself
+is unchanged.
 
 End of training
 ---------------
@@ -268,6 +272,237 @@ After update 141 the context's V is set, and the burst's filter job is formed:
     ``Yf = sat(rnd(sum_j X(j) W(j), 11), 20)``, ``LLR = sat(shl(Yf FM, FE - 15), 6)``.
 
 A positive LLR means the symbol +1 (a training code bit of 0).
+
+Carried-state guard (release 1.1)
+=================================
+
+Release 1.1 adds a guard to the engine. It watches every update of a burst for signs that P has lost positive
+definiteness or is about to, and then keeps the burst's state from being carried into the next burst of its
+context. A burst whose P has already failed is also erased. Releases 1.0 and 1.0.1 have no guard, and
+everything outside this section holds for all three releases. The arithmetic of section Arithmetic is the same
+in all of them, so a burst that does not trip gives bit for bit the LLRs and state of release 1.0.
+
+Detector
+--------
+
+The detector has two flags for the burst in training, trip and erase. Both are cleared when a burst starts
+training, set by the first update that meets one of their conditions, and then held to the end of the burst. An
+erase is always a trip as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Condition
+     - Tap
+   * - trip
+     - ``A < 2^24 - 2^(24 - m)``, that is x'Px < 0
+     - the sum A of step 3 before the floor is applied
+   * - trip
+     - ``E'(i) >= PE + 16 - floor(3m/2)``
+     - the new exponent of each row at its write (step 10)
+   * - erase
+     - ``A < 0``, that is x'Px below zero by more than lambda
+     - the sum A of step 3 before the floor is applied
+   * - erase
+     - ``M'(i, i) < 0``
+     - the new diagonal mantissa of each row at its write (step 10)
+
+The exponent limit is PE + 10, PE + 9, PE + 7, PE + 6 and PE + 4 for m = 4 to 8. A new row exponent never
+exceeds 31, so a limit above 31 cannot trip.
+
+The two sign taps see a failure only once it has happened. At high SNR it then spreads through P within the same
+burst, which leaves tens of hard-decision errors, so a burst tripped by them must be erased. In exploratory model
+runs outside the self-check, with these two taps alone, at m = 4 and 35 dB or more every carried burst after a
+fresh one failed in this way, far more erasures than the acceptance allows. The exponent tap sees the onset
+instead. In directions that only noise excites, P grows by up to 1/lambda an update, and the failure comes when
+those rows have grown so far above the small eigenvalues that 16-bit mantissas no longer hold them. A row
+exponent well above PE, the exponent P starts from, shows that growth a burst or more ahead. The limit was set one
+step above the largest exponent over PE that the self-check's 20 dB streams reach at each m (given in the table
+below), so a burst that reaches it is still sound, leaves its LLRs alone and only drops its state.
+
+P scales with the inverse of the input power, so the limit holds as measured only while PE follows the input
+level (two steps for every halving of the level). The self-check runs at an RMS level of a quarter of full scale
+with PE = 15. Other levels were not run.
+
+Trip and erasure
+----------------
+
+- At the end of training the context's V is set only if the burst did not trip. The trip flag is read after it
+  has settled on the last row write of update 141, never on that write itself, so a trip from row 15 of the last
+  update also leaves V clear. The next burst of the context then starts fresh whatever its carry bit says.
+- An erased burst's filter job takes a demapper factor of zero, so every LLR of the burst is 0 and reaches the
+  channel decoder as an erasure. The burst keeps its eight beats, its tag and its place in the output order, and
+  its cycle count is that of any other burst.
+- A fresh burst can trip as well, and it is handled in the same way.
+- Every tripped burst, erased or not, adds one to its context's trip count (register ``TRIPS``, see *Dasyure-EQ
+  interface*).
+
+Software may set carry at any SNR. Where the guard trips often, as at m = 4 from 30 dB, carry gains nothing,
+because nearly every burst then starts fresh, and software can see this in the trip count. The count does not
+tell erased bursts apart, and the decoder sees those as bursts of zero LLRs.
+
+Acceptance on the model
+-----------------------
+
+The guard is accepted on the model self-check, which runs m = 4, 6 and 8 at 20, 25, 30, 35 and 40 dB SNR with
+carry set, 300 bursts at each point, and trains the same samples from a fresh start without the guard as the
+reference. The bounds are fixed and do not move with a run's figures:
+
+- no trip at 20 dB or below;
+- every burst that is not erased has at most two more hard-decision errors than the reference burst on the same
+  samples;
+- at every point from 25 to 40 dB, at most 5% of the carried bursts are erased.
+
+Each point holds one channel (two paths, no interferer) over its 300 bursts, with PE = 15 and an LLR scale of
+255. At 20 dB the self-check also trains every burst without the guard from the same state and requires the two
+to agree bit for bit. The reference model holds the guard in ``train_burst_guarded``, beside the unchanged
+``train_burst`` of release 1.0.
+
+The table gives the figures of the model self-check of the patched copy (``make eco-model``), run on the working
+tree on top of commit 0492613. Trips counts every tripped burst, erased the erased ones, continued the bursts
+that started from the carried state, extra errors the most hard-decision errors over the reference in a burst
+that was not erased, and E over PE the largest new row exponent of the 300 bursts less PE. Every bound holds.
+
+.. list-table:: Guard figures, 300 bursts a point
+   :header-rows: 1
+
+   * - m
+     - SNR (dB)
+     - Trips
+     - Erased
+     - Continued
+     - Extra errors
+     - E over PE
+     - Limit over PE
+   * - 4
+     - 20
+     - 0
+     - 0
+     - 299
+     - 0
+     - 9
+     - 10
+   * - 4
+     - 25
+     - 180
+     - 0
+     - 119
+     - 0
+     - 11
+     - 10
+   * - 4
+     - 30
+     - 300
+     - 0
+     - 0
+     - 0
+     - 11
+     - 10
+   * - 4
+     - 35
+     - 300
+     - 0
+     - 0
+     - 0
+     - 12
+     - 10
+   * - 4
+     - 40
+     - 300
+     - 0
+     - 0
+     - 0
+     - 12
+     - 10
+   * - 6
+     - 20
+     - 0
+     - 0
+     - 299
+     - 0
+     - 6
+     - 7
+   * - 6
+     - 25
+     - 78
+     - 0
+     - 221
+     - 0
+     - 7
+     - 7
+   * - 6
+     - 30
+     - 100
+     - 0
+     - 200
+     - 0
+     - 8
+     - 7
+   * - 6
+     - 35
+     - 100
+     - 0
+     - 200
+     - 0
+     - 8
+     - 7
+   * - 6
+     - 40
+     - 100
+     - 0
+     - 200
+     - 0
+     - 8
+     - 7
+   * - 8
+     - 20
+     - 0
+     - 0
+     - 299
+     - 0
+     - 3
+     - 4
+   * - 8
+     - 25
+     - 42
+     - 0
+     - 257
+     - 0
+     - 4
+     - 4
+   * - 8
+     - 30
+     - 50
+     - 0
+     - 250
+     - 0
+     - 4
+     - 4
+   * - 8
+     - 35
+     - 50
+     - 0
+     - 250
+     - 0
+     - 4
+     - 4
+   * - 8
+     - 40
+     - 50
+     - 0
+     - 250
+     - 0
+     - 4
+     - 4
+
+At m = 4 from 30 dB every burst trips, so carry is then never used. The limit sits exactly one step above the
+20 dB streams at every m, which is a thin margin. It was chosen on this channel set and on three other channel
+sets of one, two and three paths in the exploratory runs, and a channel or level outside these may trip at 20 dB.
+No burst of these points was erased, so the same run shows erasure in a case of its own. With PE = 22 at m = 4
+the exponent limit is 32 and cannot trip, and at 40 dB all 20 bursts of one channel, fresh ones included, failed
+and were erased with every LLR 0. That case also shows fresh bursts failing when PE is set far above the input
+level.
 
 Burst control
 =============
