@@ -171,7 +171,8 @@ model:
 # SIGN-OFF
 # The whole run from a clean checkout: the flow to GDS, the ECO, the hand-off
 # views, the sign-off command over every check, mode and corner (which compares
-# the committed views with the new ones), the project's own checks, the power
+# the committed views with the new ones), its power and IR drop again with the
+# top's bumps at the other phase, the project's own checks, the power
 # table and the views' accuracy, all on the ECO's database. Every verdict is
 # printed before make stops on any.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
@@ -182,6 +183,7 @@ signoff: $(STAMPS)/eco.done
 	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/dasyure_eq.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/dasyure_eq_swapped.toml --only power,ir -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory power-table views-accuracy || status=1; \
 	exit $$status
@@ -262,6 +264,12 @@ checks-bad-inputs:
 	$(PYTHON_EXE) scripts/checks/scan_shift.py --odb $(CHECK_ODB) --work $(CHECKS_WORK)/scan
 	$(PYTHON_EXE) tests/checks/cut_scan_chain.py $(CHECKS_WORK)/scan/netlist.v $(BAD)/cut_netlist.v
 	! $(PYTHON_EXE) scripts/checks/scan_shift.py --odb $(CHECK_ODB) --work $(BAD)/scan --netlist $(BAD)/cut_netlist.v
+	$(ORFS) vars > /dev/null
+	CHECK_ODB=$(CHECK_ODB) BAD_ODB=$(BAD)/loose_port_buffer.odb openroad -no_splash -no_init -exit tests/checks/loose_port_buffer.tcl
+	! openroad -python -no_splash -exit scripts/flow/check_floorplan.py $(BAD)/loose_port_buffer.odb \
+	  $(RESULTS)/1_synth.odb flow/pin_order.txt $(FLOW_VARS) 2>&1 | grep -v "^swig" > $(BAD)/loose_port_buffer.out
+	cat $(BAD)/loose_port_buffer.out
+	grep -q "FAIL: port buffer .* of reg_wdata\[3\] lies" $(BAD)/loose_port_buffer.out
 
 # HAND-OFF VIEWS
 # The views for the modem's top level, written from the final database into
@@ -376,11 +384,12 @@ POWER_TABLE := $(addprefix $(VIEWS)/dasyure_eq,_power.csv _ir.csv _supply_points
 .PHONY: power-table
 power-table: $(POWER_TABLE)
 
-$(POWER_TABLE) &: $(VIEWS_ODB) $(SIGNOFF_OUT)/report.json $(wildcard $(POWER_WORK)/power_*.json) \
-  signoff/dasyure_eq.toml scripts/views/power_table.py scripts/flow/bump_sources.py
+$(POWER_TABLE) &: $(VIEWS_ODB) $(SIGNOFF_OUT)/report.json $(SIGNOFF_OUT)_swapped/report.json \
+  $(wildcard $(POWER_WORK)/power_*.json) signoff/dasyure_eq.toml signoff/dasyure_eq_swapped.toml \
+  scripts/views/power_table.py scripts/flow/bump_sources.py
 	@mkdir -p $(VIEWS)
 	$(PYTHON_EXE) scripts/views/power_table.py --odb $(VIEWS_ODB) --power $(POWER_WORK) --signoff $(SIGNOFF_OUT) \
-	  --out $(VIEWS)
+	  --swapped-signoff $(SIGNOFF_OUT)_swapped --out $(VIEWS)
 
 # VIEW ACCURACY
 # The flat block and the wrapper around each Liberty model are timed under the

@@ -104,6 +104,12 @@ the clocks and resets, the register port, the scan ports and the LLR output. The
 source and the channel decoder south of the macro. The block's rows stop 1.08 um inside its outline, so the top
 needs no halo for the block's sake.
 
+From release 1.0.1 every signal port other than ``clk`` and ``clk_reg`` is buffered inside the macro by one
+``BUFx4f`` fixed in the lowest row under its pin, with about a micron of wire between them, and repair changes
+neither that buffer nor that wire. The pin capacitance of an input in the Liberty views is therefore the buffer's
+input pin and that wire, and an output is driven by the buffer. ``reg_wdata[31:26]`` reach nothing and are not
+buffered. The register port's capture and launch flops sit in the rows just north of their buffers.
+
 The macro uses M1 to M7 for its signals and M7 to M9 for its supply. The top routes nothing over the macro on
 M1 to M7. Its own supply mesh may cross the macro on M8 and M9 only on the macro's straps, with the same nets,
 because M8 and M9 carry the macro's supply.

@@ -704,6 +704,16 @@ standard-cell area plus macro area (5,921 um2 for the six SRAMs) is 54% of it, a
   ``smp_`` pins, the register port in the middle and the LLR register under the ``llr_`` pins.
 - All 258 signal pins on the south edge on M5, between the window pairs, in the neighbor's port order written in
   the flow's pin order file. Macros block M1 to M4 only.
+- The port boundary (release 1.0.1). Every signal port other than ``clk`` and ``clk_reg`` has one buffer of its
+  own (``BUFx4f``), fixed in the lowest free row site under its pin, and repair may change neither that buffer nor
+  the net between it and the pin. Hold buffers and fanout trees therefore go behind the port buffer. The
+  register port's capture and launch flops are moved to their pins before stitching, and the legalizer puts them
+  in the rows just north of the buffers. ``reg_wdata[31:26]`` reach nothing and get no buffer, and ``reg_req``
+  reaches its flop through a gate, so that flop stays where placement put it. A port's load and drive in the
+  hand-off views are then those of one cell and about a micron of wire, and the register port's setup and hold
+  values rest on paths a few microns long. In release 1.0 the register port's inputs were left to repair, which
+  put hold buffers up to 17 um from the pin, and a rebuild whose route differed by a few microns moved those
+  entries of the Liberty views by more than the rebuild tolerance.
 - Signals route on M1 to M7. Power is an M8 and M9 mesh over the M1 and M2 rails, joined to them by M7 straps
   every 10 um for each net, which the IR analysis of r09 called for; the block's supply pins are its M9 straps.
   The static IR drop stays within 2% per rail, computed with 2 mW for each P SRAM and 1 mW for each window

@@ -10,6 +10,8 @@ CHAINS = 12
 TOP_SIGNAL_LAYER = "M7"
 SUPPLY_PIN_LAYER = "M9"
 SIGNAL_PIN_LAYER = "M5"
+CLOCK_PORTS = ("clk", "clk_reg")
+BOUNDARY_UM = 2.0
 
 failures = []
 
@@ -174,6 +176,36 @@ if placed_order != order:
             break
     if len(placed_order) != len(order):
         fail(f"{len(placed_order)} signal pins placed, {len(order)} written")
+
+# PORT BOUNDARY
+# Every signal port but the clocks and the unread inputs has one buffer of its
+# own, fixed and kept from repair in the rows nearest its pin, and the net
+# between them is kept from repair as well.
+boundary_fixed = 0
+for bterm in block.getBTerms():
+    net = bterm.getNet()
+    if bterm.getSigType() in ("POWER", "GROUND") or bterm.getName() in CLOCK_PORTS or net is None:
+        continue
+    iterms = [iterm for iterm in net.getITerms() if iterm.getSigType() == "SIGNAL"]
+    if bterm.getIoType() == "INPUT" and not iterms:
+        continue
+    if len(iterms) != 1 or not master_name(iterms[0].getInst()).startswith("BUF"):
+        fail(f"port {bterm.getName()} has {len(iterms)} cell pins on its net, not one port buffer")
+        continue
+    buffer = iterms[0].getInst()
+    if iterms[0].isOutputSignal() != (bterm.getIoType() == "OUTPUT"):
+        fail(f"port {bterm.getName()} meets {buffer.getName()} on the wrong side")
+    pin_x = (bterm.getBBox().xMin() + bterm.getBBox().xMax()) / 2
+    box = buffer.getBBox()
+    distance = abs((box.xMin() + box.xMax()) / 2 - pin_x) + box.yMin() - core.yMin()
+    if distance > BOUNDARY_UM * dbu:
+        fail(f"port buffer {buffer.getName()} of {bterm.getName()} lies {um(distance):.2f} um from its pin")
+    if buffer.getPlacementStatus() not in ("FIRM", "LOCKED"):
+        fail(f"port buffer {buffer.getName()} of {bterm.getName()} is {buffer.getPlacementStatus()}, not fixed")
+    if not buffer.isDoNotTouch() or not net.isDoNotTouch():
+        fail(f"port buffer {buffer.getName()} of {bterm.getName()} or its net is open to repair")
+    boundary_fixed += 1
+print(f"port boundary: {boundary_fixed} port buffers checked")
 
 # ROUTING LAYERS
 if settings.get("MAX_ROUTING_LAYER") != TOP_SIGNAL_LAYER:

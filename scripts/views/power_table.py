@@ -63,6 +63,9 @@ parser.add_argument("--odb", required=True, help="the routed database that the p
 parser.add_argument("--power", default="build/checks/power", help="work folder of scripts/checks/power_ratio.py")
 parser.add_argument("--signoff", default=f"build/signoff/{TOP}", help="output folder of the sign-off run")
 parser.add_argument("--config", default=f"signoff/{TOP}.toml")
+parser.add_argument("--swapped-signoff", default=f"build/signoff/{TOP}_swapped",
+                    help="output folder of the sign-off run with the bumps at the other phase")
+parser.add_argument("--swapped-config", default=f"signoff/{TOP}_swapped.toml")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -131,21 +134,25 @@ if len(conditions) != 1:
 sram_volts, sram_celsius = conditions.pop()
 
 # SIGN-OFF REPORT
-report_path = os.path.join(args.signoff, "report.json")
-try:
-    report = json.loads(read(report_path))
-except json.JSONDecodeError as error:
-    fail(f"{report_path}: {error}")
-inputs = [key for key in report.get("inputs", {})
-          if os.path.realpath(os.path.join(ROOT, key)) == os.path.realpath(args.odb)]
-if len(inputs) != 1:
-    fail(f"{report_path} was not made from {args.odb}")
-if report["inputs"][inputs[0]] != odb_hash:
-    fail(f"{args.odb} has changed since {report_path} was made")
-checks = report.get("checks", {})
-if "ir" not in checks or "power" not in checks:
-    fail(f"{report_path} has no ir or power check")
+def load_report(signoff_dir):
+    report_path = os.path.join(signoff_dir, "report.json")
+    try:
+        report = json.loads(read(report_path))
+    except json.JSONDecodeError as error:
+        fail(f"{report_path}: {error}")
+    inputs = [key for key in report.get("inputs", {})
+              if os.path.realpath(os.path.join(ROOT, key)) == os.path.realpath(args.odb)]
+    if len(inputs) != 1:
+        fail(f"{report_path} was not made from {args.odb}")
+    if report["inputs"][inputs[0]] != odb_hash:
+        fail(f"{args.odb} has changed since {report_path} was made")
+    checks = report.get("checks", {})
+    if "ir" not in checks or "power" not in checks:
+        fail(f"{report_path} has no ir or power check")
+    return report_path, checks
 
+
+report_path, checks = load_report(args.signoff)
 power_check = {item["name"]: item for item in checks["power"].get("items", [])}
 total_text = power_check.get("total", {}).get("text", "")
 total_match = re.fullmatch(r"([\d.]+) mW on the run test=(\w+), mode (\w+), corner (\w+)", total_text)
@@ -162,57 +169,71 @@ for include in [includes] if isinstance(includes, str) else includes:
 if not macro_mw:
     fail(f"{args.config} and its includes give no power.macro_mw, so the basis of the IR drop is unknown")
 
-ir_items = {item["name"]: item for item in checks["ir"].get("items", [])}
-ir_notes = " ".join(checks["ir"].get("notes", []))
-sources = config.get("power", {}).get("sources", {})
-drops = {}
-for rail in RAILS:
-    item = ir_items.get(f"drop/{rail}")
-    if item is None:
-        fail(f"{report_path} has no item drop/{rail} in its ir check")
-    match = re.fullmatch(r"([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV at (\S+) \(([\d.]+), ([\d.]+)\)", item["text"])
-    if not match or item.get("status") not in ("pass", "fail"):
-        fail(f"{report_path}: drop/{rail} '{item.get('text')}' ({item.get('status')}) not understood")
-    pct, limit, millivolts = (number(match.group(index), f"drop/{rail}") for index in (1, 2, 3))
-    count = re.search(rf"{rail} at the (\d+) points of power\.sources", ir_notes)
-    if not count:
-        fail(f"{report_path}: the ir check does not say where {rail} is fed")
+# IR DROP
+# Each bump phase has its own sign-off run and configuration, whose feed points
+# are held against what the bump script places for that phase.
+def phase_drops(signoff_dir, config_path, bump_args):
+    report_path, checks = load_report(signoff_dir)
+    config = tomllib.loads(read(config_path))
+    ir_items = {item["name"]: item for item in checks["ir"].get("items", [])}
+    ir_notes = " ".join(checks["ir"].get("notes", []))
+    sources = config.get("power", {}).get("sources", {})
+    drops = {}
+    for rail in RAILS:
+        item = ir_items.get(f"drop/{rail}")
+        if item is None:
+            fail(f"{report_path} has no item drop/{rail} in its ir check")
+        match = re.fullmatch(r"([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV at (\S+) \(([\d.]+), ([\d.]+)\)",
+                             item["text"])
+        if not match or item.get("status") not in ("pass", "fail"):
+            fail(f"{report_path}: drop/{rail} '{item.get('text')}' ({item.get('status')}) not understood")
+        pct, limit, millivolts = (number(match.group(index), f"drop/{rail}") for index in (1, 2, 3))
+        count = re.search(rf"{rail} at the (\d+) points of power\.sources", ir_notes)
+        if not count:
+            fail(f"{report_path}: the ir check does not say where {rail} is fed")
 
-    # The run's own script gives the supply and the feed boxes it used, so the
-    # configuration's points are held against what was solved.
-    script = read(os.path.join(args.signoff, "ir", f"{rail}.tcl"))
-    volts = re.search(r'^set ::so::volts "([\d.]+)"$', script, re.M)
-    boxes = re.search(r"^set ::so::sources \[list (.*)\]$", script, re.M)
-    if not volts or not boxes:
-        fail(f"{args.signoff}/ir/{rail}.tcl gives no supply or sources")
-    volts = number(volts.group(1), f"{rail} supply")
-    if abs(millivolts / (10.0 * pct) - volts) > 0.01 * volts:
-        fail(f"drop/{rail}: {millivolts} mV is not {pct}% of {volts} V")
-    solved = [(layer, (int(x0) + int(x1)) / 2, (int(y0) + int(y1)) / 2) for layer, x0, y0, x1, y1 in
-              re.findall(r'\[list "(\w+)" \[list "(-?\d+)" "(-?\d+)" "(-?\d+)" "(-?\d+)"\]\]', boxes.group(1))]
-    points = sources.get(rail, [])
-    if not points or len(points) != int(count.group(1)) or len(points) != len(solved):
-        fail(f"{rail}: {len(points)} points in {args.config}, {count.group(1)} in the report, "
-             f"{len(solved)} in {rail}.tcl")
-    units = solved[0][1] / points[0][1]
-    for (layer, x, y), (solved_layer, solved_x, solved_y) in zip(points, solved):
-        if layer != solved_layer or abs(x * units - solved_x) > 1 or abs(y * units - solved_y) > 1:
-            fail(f"{rail}: {args.config} feeds {layer} ({x}, {y}) where the run fed {solved_layer} "
-                 f"({solved_x / units}, {solved_y / units})")
-    for name in ("voltage", "current"):
-        if not os.path.isfile(os.path.join(args.signoff, "ir", f"{rail}.{name}.csv")):
-            fail(f"the ir check left no {rail}.{name}.csv in {args.signoff}/ir")
-    drops[rail] = dict(volts=volts, millivolts=millivolts, pct=pct, limit=limit, status=item["status"],
-                       at=match.group(4), x=match.group(5), y=match.group(6), points=len(points))
+        # The run's own script gives the supply and the feed boxes it used, so the
+        # configuration's points are held against what was solved.
+        script = read(os.path.join(signoff_dir, "ir", f"{rail}.tcl"))
+        volts = re.search(r'^set ::so::volts "([\d.]+)"$', script, re.M)
+        boxes = re.search(r"^set ::so::sources \[list (.*)\]$", script, re.M)
+        if not volts or not boxes:
+            fail(f"{signoff_dir}/ir/{rail}.tcl gives no supply or sources")
+        volts = number(volts.group(1), f"{rail} supply")
+        if abs(millivolts / (10.0 * pct) - volts) > 0.01 * volts:
+            fail(f"drop/{rail}: {millivolts} mV is not {pct}% of {volts} V")
+        solved = [(layer, (int(x0) + int(x1)) / 2, (int(y0) + int(y1)) / 2) for layer, x0, y0, x1, y1 in
+                  re.findall(r'\[list "(\w+)" \[list "(-?\d+)" "(-?\d+)" "(-?\d+)" "(-?\d+)"\]\]', boxes.group(1))]
+        points = sources.get(rail, [])
+        if not points or len(points) != int(count.group(1)) or len(points) != len(solved):
+            fail(f"{rail}: {len(points)} points in {config_path}, {count.group(1)} in the report, "
+                 f"{len(solved)} in {rail}.tcl")
+        units = solved[0][1] / points[0][1]
+        for (layer, x, y), (solved_layer, solved_x, solved_y) in zip(points, solved):
+            if layer != solved_layer or abs(x * units - solved_x) > 1 or abs(y * units - solved_y) > 1:
+                fail(f"{rail}: {config_path} feeds {layer} ({x}, {y}) where the run fed {solved_layer} "
+                     f"({solved_x / units}, {solved_y / units})")
+        for name in ("voltage", "current"):
+            if not os.path.isfile(os.path.join(signoff_dir, "ir", f"{rail}.{name}.csv")):
+                fail(f"the ir check left no {rail}.{name}.csv in {signoff_dir}/ir")
+        drops[rail] = dict(volts=volts, millivolts=millivolts, pct=pct, limit=limit, status=item["status"],
+                           at=match.group(4), x=match.group(5), y=match.group(6), points=len(points))
 
-# The points must still be what the bump script places.
-result = subprocess.run([sys.executable, BUMP_SCRIPT], stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                        cwd=ROOT, timeout=60)
-if result.returncode != 0:
-    fail(f"bump_sources.py exited with {result.returncode}: {result.stdout[-500:]}")
-if tomllib.loads(result.stdout).get("sources") != sources:
-    fail(f"the [power] sources of {args.config} are not those that bump_sources.py places")
+    # The points must still be what the bump script places.
+    result = subprocess.run([sys.executable, BUMP_SCRIPT, *bump_args], stdout=subprocess.PIPE,
+                            stderr=subprocess.STDOUT, text=True, cwd=ROOT, timeout=60)
+    if result.returncode != 0:
+        fail(f"bump_sources.py exited with {result.returncode}: {result.stdout[-500:]}")
+    if tomllib.loads(result.stdout).get("sources") != sources:
+        fail(f"the [power] sources of {config_path} are not those that bump_sources.py places")
+    return drops, sources
+
+
+PHASES = {"standard": (args.signoff, args.config, []),
+          "swapped": (args.swapped_signoff, args.swapped_config, ["--swapped"])}
+phases = {phase: phase_drops(*where) for phase, where in PHASES.items()}
 bumps = constants(BUMP_SCRIPT, ["PITCH", "FIRST_BUMP"])
+sources = phases["standard"][1]
 spacing = sources["VDD"][1][2] - sources["VDD"][0][2]
 
 # TABLES
@@ -246,25 +267,29 @@ for corner, label in check["CORNERS"].items():
 
 macro_text = " and ".join(f"{value:g} mW for each {name}" for name, value in sorted(macro_mw.items()))
 ir_header = header + [
-    f"# IR drop: {relative(report_path)}, items drop/<rail> of the sign-off ir check, quoted as reported",
+    f"# IR drop: {relative(report_path)} (phase standard) and "
+    f"{relative(os.path.join(args.swapped_signoff, 'report.json'))} (phase swapped), items drop/<rail> of the sign-off ir check, quoted as reported",
     f"# static, mode {total_match.group(3)}, corner {total_match.group(4)}, {signoff_mw:.2f} mW in the run "
     f"test={total_match.group(2)} of which {signoff_macro_mw:.2f} mW in the SRAMs",
     f"# estimate: the SRAM power is their Liberty's plus the specification's {macro_text} (power.macro_mw)",
     f"# feed: the supply points of dasyure_eq_supply_points.csv, ideal supplies",
-    "rail,supply_v,worst_drop_mv,worst_drop_pct,limit_pct,status,worst_at,x_um,y_um,supply_points",
+    "phase,rail,supply_v,worst_drop_mv,worst_drop_pct,limit_pct,status,worst_at,x_um,y_um,supply_points",
 ]
-ir_rows = [f"{rail},{drop['volts']:g},{drop['millivolts']:g},{drop['pct']:g},{drop['limit']:g},{drop['status']},"
-           f"{drop['at']},{drop['x']},{drop['y']},{drop['points']}" for rail, drop in drops.items()]
+ir_rows = [f"{phase},{rail},{drop['volts']:g},{drop['millivolts']:g},{drop['pct']:g},{drop['limit']:g},"
+           f"{drop['status']},{drop['at']},{drop['x']},{drop['y']},{drop['points']}"
+           for phase, (drops, _) in phases.items() for rail, drop in drops.items()]
 
 first = ", ".join(f"{rail} at ({x:g}, {y:g}) um" for rail, (x, y) in bumps["FIRST_BUMP"].items())
 points_header = header + [
-    f"# supply points of the sign-off IR drop: [power] sources of {args.config}, as scripts/flow/bump_sources.py "
-    f"places them",
-    f"# one bump each {bumps['PITCH']:g} um in x and y for each net, first bumps {first}, each fed on the nearest "
-    f"M9 strap of its net at three points {spacing:g} um apart",
-    "rail,layer,x_um,y_um",
+    f"# supply points of the sign-off IR drop: [power] sources of {args.config} (phase standard) and "
+    f"{args.swapped_config} (phase swapped), as scripts/flow/bump_sources.py places them",
+    f"# one bump each {bumps['PITCH']:g} um in x and y for each net, first bumps {first} in the standard phase "
+    f"and the other way round in the swapped one, each fed on the nearest M9 strap of its net at three points "
+    f"{spacing:g} um apart",
+    "phase,rail,layer,x_um,y_um",
 ]
-points_rows = [f"{rail},{layer},{x:.2f},{y:.2f}" for rail in RAILS for layer, x, y in sources[rail]]
+points_rows = [f"{phase},{rail},{layer},{x:.2f},{y:.2f}"
+               for phase, (_, sources) in phases.items() for rail in RAILS for layer, x, y in sources[rail]]
 
 # OUTPUT
 # Every file is written beside its final name first, so a failure leaves none.
