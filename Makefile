@@ -402,6 +402,32 @@ views-accuracy: $(addprefix $(VIEWS)/dasyure_eq,.lef _ss.lib _ff.lib _ss.spef _f
 	  --threads $(VIEWS_THREADS)
 .NOTPARALLEL: views-accuracy
 
+# ROUTE REPEAT
+# The detailed route does not repeat across machines, so the port boundary
+# must keep the views from following its small differences. This target
+# routes the global route of the build again at another thread count, in a
+# flow folder of its own, takes it through the ECO to views beside the first,
+# and gives the largest Liberty differences and the sign-off command's
+# rebuilt verdict of the committed views against the repeat's.
+REPEAT_BUILD ?= build/route_repeat
+REPEAT_CORES ?= 4
+REPEAT_BASE  := $(REPEAT_BUILD)/flow/results/asap7/dasyure_eq/base
+
+.PHONY: route-repeat
+route-repeat: $(STAMPS)/global_route.done
+	rm -rf $(REPEAT_BUILD)
+	mkdir -p $(REPEAT_BUILD)
+	cp -a $(FLOW_BUILD) $(REPEAT_BUILD)/flow
+	rm -rf $(REPEAT_BUILD)/flow/results/asap7/dasyure_eq/eco $(REPEAT_BUILD)/flow/checks
+	rm -f $(REPEAT_BUILD)/flow/stamps/{route,final,eco}.done $(REPEAT_BASE)/{5_2,5_3,5_route,6_}*
+	test -s $(REPEAT_BASE)/5_1_grt.odb
+	$(MAKE) --no-print-directory FLOW_BUILD=$(REPEAT_BUILD)/flow NUM_CORES=$(REPEAT_CORES) eco
+	$(MAKE) --no-print-directory FLOW_BUILD=$(REPEAT_BUILD)/flow VIEWS=$(REPEAT_BUILD)/views \
+	  VIEWS_WORK=$(REPEAT_BUILD)/views_work views
+	$(PYTHON_EXE) scripts/views/liberty_difference.py $(VIEWS) $(REPEAT_BUILD)/views | tee $(REPEAT_BUILD)/liberty_difference.txt
+	signoff run signoff/dasyure_eq.toml --only rebuilt -D flow=$(REPEAT_BUILD)/flow -D views=$(REPEAT_BUILD)/views \
+	  --out $(REPEAT_BUILD)/signoff
+
 # RELEASE 1.1 ECO
 # The release 1.1 changes are patches under eco/patches, applied to a copy of the committed tree in
 # build/eco/source. The patched model check runs inside that copy and writes its own build folder there.
