@@ -189,14 +189,35 @@ signoff: $(STAMPS)/eco.done
 	exit $$status
 
 # CI
-# Function checks with mutants and coverage, the model self-check, the flow
-# through global placement with its own checks, and the early sign-off run
-# on the placed database.
-.PHONY: ci ci-function ci-early
-ci: ci-function model flow-ci ci-early
+# Function checks with mutants and coverage on release 1.0.1 and on the
+# release 1.1 patched copy, the model self-checks, the flow through global
+# placement with its own checks, and the early sign-off run on the placed
+# database. The flow and the function checks run side by side, since the
+# flow's synthesis and placement are mostly single-threaded.
+CI_FUNCTION_CORES ?= 6
+
+.PHONY: ci ci-flow ci-functions ci-function ci-eco-function ci-early
+ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-flow ci-functions
+
+ci-flow:
+	$(MAKE) --no-print-directory flow-ci
+	$(MAKE) --no-print-directory ci-early
+
+ci-functions:
+	$(MAKE) --no-print-directory model
+	$(MAKE) --no-print-directory ci-function
+	$(MAKE) --no-print-directory eco-model
+	$(MAKE) --no-print-directory ci-eco-function
 
 ci-function:
-	signoff run signoff/dasyure_eq.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j $(NUM_CORES)
+	signoff run signoff/dasyure_eq.toml --only lock,design,bench,coverage,mutants --out build/ci/function \
+	  -j $(CI_FUNCTION_CORES)
+
+# The patched copy has no lock folder beside it, so the lock is compared by ci-function alone.
+ci-eco-function: eco-source
+	cd $(ECO_SOURCE) && signoff run signoff/dasyure_eq.toml --only design,bench,coverage,mutants \
+	  --out $(CURDIR)/build/ci/eco_function -j $(CI_FUNCTION_CORES)
 
 ci-early: $(STAMPS)/global_place.done
 	signoff run signoff/dasyure_eq.toml --early $(RESULTS)/3_3_place_gp.odb --out build/ci/early -j $(NUM_CORES)

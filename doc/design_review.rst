@@ -172,8 +172,9 @@ floor, the update and burst budgets, the free register index, and new cells plac
      - high
      - V is set only once the trip flag has settled after the last row write, and only if the burst did not
        trip.
-     - a bench case that trips on row 15 of update 141 and checks the context's next burst against the model
-       as a fresh start
+     - the release 1.1 bench, run ``carry`` (task ``guard_fresh``): a fresh burst built to trip on row 15 of
+       update 141, followed by a burst of the context with carry set that is checked against the model as a
+       fresh start
    * - G2. The ECO's edit routed with every old wire kept would repeat the out-of-memory failure of release
        1.0's closure (killed at 44 GB), and a goal on rerouted nets set from the size of the change would fail
        on the first run.
@@ -200,4 +201,5 @@ floor, the update and burst budgets, the free register index, and new cells plac
        mutants of the saturation would survive.
      - medium
      - The count register is writable, and a write loads both counts.
-     - a bench case that writes 254, sees two trips leave the count at 255, then clears it with a write
+     - the release 1.1 bench, run ``carry`` (task ``guard_streams``): both counts written to 254, read 255
+       after one trip of each context and still 255 after a second, then cleared by a write
