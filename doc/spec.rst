@@ -504,6 +504,19 @@ the exponent limit is 32 and cannot trip, and at 40 dB all 20 bursts of one chan
 and were erased with every LLR 0. That case also shows fresh bursts failing when PE is set far above the input
 level.
 
+The RTL and testbench patches of release 1.1 agree with the guarded model on every burst of the twelve bench
+runs, where ordinary settings trip as well. The release 1.0 runs ``config``, ``carry`` and ``random`` use PE and
+input levels that do not follow each other, so under the guard a carried stream at PE 9 and a level of 0.3
+trips on every burst and starts each one fresh, a fresh burst at PE 15 trips in one random stream, and the
+``config`` bursts at PE 31 are erased by the sign taps. Software that sets carry must therefore keep PE on the
+input level, as above. These points are known to be weak:
+
+- An erase by a negative sum A alone cannot be told apart at the ports, because in 7,200 model bursts every
+  update with A < 0 also wrote a negative diagonal. The bench does not show that tap by itself.
+- The bench checks the exponent limit at m = 4 and 5 only.
+- A ``TRIPS`` write in the same cycle as a trip is specified (see *Dasyure-EQ interface*) but not simulated.
+- With the guard, V rises one cycle later than in release 1.0 after a burst that does not trip.
+
 Burst control
 =============
 
