@@ -43,3 +43,9 @@ The three new burst kinds run in ``test=config``, which now takes 3.0 s. The ben
 12.4 s of simulation together. On the same RTL and draw the mutants check then catches 29 of 30 mutants over all
 modules and 19 of 20 in control logic, with three more proved equivalent, in 241 s. Survivors 23 and 96 remain,
 and neither can reach a port.
+
+On the release 1.1 patched copy (``make ci-eco-function`` on commit 0dd2a19, three cores) the same draw catches
+29 of 30 over all modules and 19 of 20 in control logic. The survivors are again 23 and 96, at the lines that
+the patch moved them to (``update_ctrl.sv`` line 318 and ``row_norm.sv`` line 109). One mutant of the draw lies
+in the guard, the saturation compare of ``TRIPS``, and ``test=carry`` catches it. Line coverage there is 99.25%
+and branch coverage 98.06%.
