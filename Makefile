@@ -460,3 +460,39 @@ eco-source:
 
 eco-model: eco-source
 	cd $(ECO_SOURCE) && bash tests/model/run.sh
+
+# RELEASE 1.1 LAYOUT ECO
+# The patched copy is synthesized with the frozen settings in a flow folder
+# outside the copy, which eco-source renews. The edit is derived from the two
+# synthesized netlists and applied as an ECO round on release 1.0.1's final
+# database, followed by the timing rounds, the report and the GDS.
+GUARD_FLOW    := build/eco/flow
+GUARD_SYNTH   := $(GUARD_FLOW)/results/asap7/dasyure_eq/base/1_2_yosys.v
+GUARD_WORK    := $(FLOW_BUILD)/guard
+GUARD_RESULTS := $(FLOW_BUILD)/results/asap7/dasyure_eq/guard
+LIBERTY_DIR   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+.PHONY: eco-synth guard-edit guard
+eco-synth: eco-source
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE) FLOW_BUILD=$(abspath $(GUARD_FLOW)) NUM_CORES=$(NUM_CORES) synth
+
+guard-edit: $(GUARD_WORK)/guard_edit.txt
+
+$(GUARD_WORK)/guard_edit.txt: eco/layout/patch_netlist.py $(STAMPS)/synth.done eco-synth
+	$(PYTHON_EXE) eco/layout/patch_netlist.py --old $(RESULTS)/1_2_yosys.v --new $(GUARD_SYNTH) \
+	  --liberty $(LIBERTY_DIR) --work $(GUARD_WORK)
+
+guard: $(STAMPS)/guard.done
+
+# The edit is derived again on every call, and the round runs again only when its content changes.
+$(eval $(call hash_stamp,guard,$(STAMPS)/eco.hash $(GUARD_WORK)/guard_edit.txt,$(wildcard eco/layout/*.tcl)))
+
+$(STAMPS)/guard.done: $(STAMPS)/guard.hash $(STAMPS)/eco.done
+	mkdir -p $(GUARD_RESULTS)
+	cp $(ECO_RESULTS)/6_final.odb $(GUARD_RESULTS)/5_route.odb
+	cp $(ECO_RESULTS)/6_final.sdc $(GUARD_RESULTS)/5_route.sdc
+	GUARD_EDIT=$(abspath $(GUARD_WORK)/guard_edit.txt) $(ORFS) FLOW_VARIANT=guard run \
+	  RUN_SCRIPT=$(CURDIR)/eco/layout/guard.tcl RUN_LOG_NAME_STEM=6_0_eco_guard
+	$(ORFS) FLOW_VARIANT=guard run RUN_SCRIPT=$(CURDIR)/flow/eco/timing.tcl RUN_LOG_NAME_STEM=6_0_eco_timing
+	$(ORFS) FLOW_VARIANT=guard do-6_report do-gds
+	touch $@
