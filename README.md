@@ -68,11 +68,17 @@ estimates.
 
 ## Open points
 
-- Builds repeat only as far as r18 shows: under `setarch -R` three runs gave equal databases through the clock
-  tree and one whole flow repeated r17's route byte for byte, but the three global route databases still differ
-  in a few bytes whose source was not found ([r18](runs/r18_repeatable_signoff.rst)). Where the system refuses
-  `setarch -R`, the Makefile warns and the flow runs with randomization on; there a clean rebuild can miss
-  `[[rebuilt]]` by a hair on the Liberty views, as r17's own `make signoff` did against r16's views.
+- Release 1.0's views do not repeat on every machine. `make signoff` from a clean checkout of 0492613 on
+  another machine of the same kind, under `setarch -R`, reached the same global route as r18, but its detailed
+  route differed from the first pass on (37,847 violations after it against r18's 37,858), and `[[rebuilt]]`
+  failed on 39 SS and 19 FF Liberty entries, all at register port inputs whose hold buffers sat 15 to 17 um from
+  their pins. Every other item passed with r18's figures. Under `setarch -R` one machine has repeated the whole
+  flow once (r18 against r17, [r18](runs/r18_repeatable_signoff.rst)); nothing more is claimed. Release 1.0.1
+  puts a fixed buffer at every port so that the views no longer follow such small route differences; its
+  rebuild and the comparison of two routes are in progress.
+- The CI runs the flow through global placement beside the function checks. On the 2.0 GHz machines of the
+  latest sessions that flow alone takes about 30 minutes (synthesis 9 min, global placement 12.5 min in r19),
+  so CI misses its 20-minute aim there.
 - VSS static drop is 1.88% against the 2% share, set by a clock buffer in the south-west window SRAM channel.
 - The Liberty views carry no derates: the top must derate the instance and keep the margins that the
   integration notes give at the ports.
@@ -80,7 +86,8 @@ estimates.
   estimates.
 - The DRC deck runs on 79 of the die's 392 windows.
 - Carried state above about 20 dB SNR can lose positive definiteness of P (specification, "Carried state at high
-  SNR"); software should set carry only below about 20 dB.
+  SNR"); software should set carry only below about 20 dB. Release 1.1's guard removes this limit once it is
+  built and signed off.
 
 ## Building and testing
 
