@@ -1,0 +1,124 @@
+=====================================================================
+r19: release 1.0.1, the port boundary, from a clean checkout (partial)
+=====================================================================
+
+r19 is ``make signoff NUM_CORES=8`` in a fresh clone of commit 4a8d311, with build/ linked to an empty folder,
+started at 21:00:59. It is the first build of the release 1.0.1 flow. This record covers the flow up to the
+second pass of the detailed route, where the run stood when the record was written; the rest of the run, its
+views and its sign-off verdict are not in it yet.
+
+Commit 4a8d311 changes the flow against release 1.0 in these places, and nothing in the RTL, the constraints or
+the sign-off limits:
+
+- every signal port except ``clk`` and ``clk_reg`` gets one BUFx4f buffer in the lowest free row site under its
+  pin, fixed, with the buffer and the port net kept out of repair (``flow/place/port_buffers.tcl``), so that
+  hold buffers and fanout trees go behind it and the port's pin capacitance is the buffer's input and a short
+  wire;
+- the register port's capture and launch flops, with the repeaters between them and their buffers, are moved
+  to their pins after global placement and before scan stitching (``flow/place/register_port.tcl``);
+- the leaf span step after the clock tree now takes any buffer that drives register clock pins, not only the
+  tree builder's ``clkbuf_*`` leaves, and copies far loads in groups (``flow/cts/after_tree.tcl``);
+- ``make signoff`` also runs the power and IR checks with the top's bumps at the other phase
+  (``signoff/dasyure_eq_swapped.toml``), and the layout picture can colour the units.
+
+The machine
+===========
+
+The machine of this session runs its 15 cores at 2.0 GHz. Synthesis, which repeats release 1.0's netlist, took
+9 min 2 s against r18's 4 min 28 s, so every stage time below is about twice r18's for the same work.
+
+The flow so far
+===============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Peak memory
+   * - synthesis
+     - 9 min 36 s
+     - 1.0 GB
+   * - floorplan
+     - 3 min 21 s
+     - 1.3 GB
+   * - placement, with the register port, scan stitching and port buffers
+     - 24 min 55 s
+     - 2.3 GB
+   * - clock tree, leaf span copies and the tree reports
+     - 18 min 50 s and the reports
+     - 2.9 GB
+   * - global route and its repair
+     - 28 min 3 s
+     - 4.2 GB
+   * - detailed route, to the end of its second pass
+     - 2 h 19 min
+     - 37.6 GB (sampler)
+
+The placement log gives the boundary::
+
+   Register port: 68 flops and their repeaters moved to their pins, 1 pins with no single flop (reg_req)
+   Port buffers: 250 fixed at their pins, 6 inputs without a load (reg_wdata[26] reg_wdata[27] reg_wdata[28] reg_wdata[29] reg_wdata[30] reg_wdata[31])
+
+``reg_req`` reaches its synchronizer through logic, so it has no single flop to move. The flow's own checks of
+the placed design were not run on r19's database. They passed on a CI run of commit 9c0f760, whose flow is
+r19's, placed at 4 threads beside r19 (``PASS: floorplan and scan checks``, which now holds the port boundary:
+one buffer on each port net, within 2 um of its pin, fixed and kept out of repair). That CI run passed in
+1,857 s with the flow at 4 threads and the function checks at 3.
+
+The leaf span step made 12 copies. Two of them split ``wire11432``, the tree builder's repair buffer that in
+the first build of this flow drove three SRAM strobe flops of ``u_update_ctrl`` 105 um away at 124 ps::
+
+   Leaf span: 1 of 5 loads of wire11432 moved to leaf_copy_1_buffer
+   Leaf span: 2 of 5 loads of wire11432 moved to leaf_copy_2_buffer
+   Leaf span: 12 leaf buffer copies
+
+The tree reports, against r17's (release 1.0)::
+
+   Port skew at SS: 42.0 ps (at most 58.8), 237 port registers on clk, mean 466.7 ps, furthest u_intake/position[7]$_SDFF_PP0_/CLK
+   Clock pin slew at TT: 10805 pins, 0 over 60 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the clock tree
+     - r17
+     - r19
+   * - Port skew at SS, ``clk``
+     - 36.0 ps
+     - 42.0 ps
+   * - Clock pin slew at TT, worst
+     - under 60 ps
+     - 42.1 ps
+   * - Port registers on ``clk``
+     - 235
+     - 237
+
+The port skew grew by 6 ps, because the register port's flops now sit on the south edge, but stays 16.8 ps
+inside the limit. The global route's repair ended with setup WNS +15.0 ps and hold WNS +20.0 ps as its reports
+give them (repair margins of 15 and 20 ps), with no overflow on any layer (23.2% of the resources used, 848,920
+um of wire).
+
+The detailed route's first pass ended with 37,355 violations (r17 and r18: 37,858) and its second with 5,053.
+The route therefore differs from release 1.0's from its first pass on, as it must with the new cells at the
+ports.
+
+.. image:: img/r19_units_global_route.png
+   :width: 720
+   :alt: r19 after the global route, cells coloured by unit
+
+The picture shows r19's database after the global route, drawn by ``scripts/flow/pictures.tcl`` with
+``UNITS=1``: lanes green, gain and reduction yellow, the rest of the engine cyan, the filter magenta, the intake
+red, burst control dark green, the register port, registers and reset synchronizers purple, the clock tree blue.
+The lanes fill the north between the P SRAMs, the gain unit sits south of them in the middle, the filter
+south-east toward the LLR pins, and the intake and the register port south-west beside the window SRAMs and
+their pins.
+
+What is not in this record
+==========================
+
+- The rest of the detailed route, the ECO, the views, the sign-off verdict, the own checks, the power table,
+  IR drop at both bump phases and the models' accuracy of r19.
+- The second route of r19's global route at another thread count (``make route-repeat``), which needs the
+  machine to itself after r19 ends.
+- A clean rebuild at the commit that holds release 1.0.1's views.
