@@ -213,14 +213,14 @@ taken with ideal clocks and is only a guide. Areas are standard cells without th
    * - r19
      - 7051194
      - 8
-     - release 1.0.1 flow (4a8d311) from a clean checkout; detailed route in its third pass when recorded
+     - release 1.0.1 flow (4a8d311) from a clean checkout; recorded to the detailed route
      - not read
      - not read
      - +15.0 (global route)
      - 0.0 (global route)
      - +20.0 (global route)
      - 0
-     - 5,053 router after pass 1
+     - 0 router
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run. It is written by
 ``signoff run signoff/dasyure_eq.toml --record`` (r17, the whole run inside ``make signoff``; r18's run recorded
@@ -251,4 +251,4 @@ Records
 - :doc:`r15_r16_clean_closure`: r15 and r16, ``make signoff`` from a clean checkout with the ECO stage; every sign-off item passes, and the three stale pending rows are removed.
 - :doc:`r17_release_1_0`: r17, ``make signoff`` from a clean checkout of 3f0d24d and the release run at 48e9beb (release 1.0, ``SIGNOFF PASS``); the router repeat test.
 - :doc:`r18_repeatable_signoff`: r18, ``make signoff`` from a clean checkout of 3b4a434 with the flow's address-space randomization off: ``SIGNOFF PASS`` in the run itself, the route and views of r17 repeated byte for byte.
-- :doc:`r19_port_boundary`: r19, the release 1.0.1 flow with fixed port buffers, from a clean checkout of 4a8d311; recorded up to the detailed route.
+- :doc:`r19_port_boundary`: r19, the release 1.0.1 flow with fixed port buffers, from a clean checkout of 4a8d311; recorded to the end of the detailed route.

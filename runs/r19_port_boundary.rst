@@ -4,8 +4,8 @@ r19: release 1.0.1, the port boundary, from a clean checkout (partial)
 
 r19 is ``make signoff NUM_CORES=8`` in a fresh clone of commit 4a8d311, with build/ linked to an empty folder,
 started at 21:00:59. It is the first build of the release 1.0.1 flow. This record covers the flow up to the
-second pass of the detailed route, where the run stood when the record was written; the rest of the run, its
-views and its sign-off verdict are not in it yet.
+end of the detailed route, where the run stood when the record was written; the rest of the run, its views
+and its sign-off verdict are not in it yet.
 
 Commit 4a8d311 changes the flow against release 1.0 in these places, and nothing in the RTL, the constraints or
 the sign-off limits:
@@ -51,9 +51,9 @@ The flow so far
    * - global route and its repair
      - 28 min 3 s
      - 4.2 GB
-   * - detailed route, to the end of its second pass
-     - 2 h 19 min
-     - 37.6 GB (sampler)
+   * - detailed route
+     - 3 h 44 min 40 s
+     - 37.6 GB
 
 The placement log gives the boundary::
 
@@ -99,9 +99,12 @@ inside the limit. The global route's repair ended with setup WNS +15.0 ps and ho
 give them (repair margins of 15 and 20 ps), with no overflow on any layer (23.2% of the resources used, 848,920
 um of wire).
 
-The detailed route's first pass ended with 37,355 violations (r17 and r18: 37,858) and its second with 5,053.
-The route therefore differs from release 1.0's from its first pass on, as it must with the new cells at the
-ports.
+The detailed route's first pass ended with 37,355 violations (r17 and r18: 37,858), and after 8 passes it had
+none, at 662,173 um (r17 and r18: 666,617 um)::
+
+   Number of violations = 37355, 5053, 3662, 166, 7, 5, 5, 0
+
+The route differs from release 1.0's from its first pass on, as it must with the new cells at the ports.
 
 .. image:: img/r19_units_global_route.png
    :width: 720
@@ -117,7 +120,7 @@ their pins.
 What is not in this record
 ==========================
 
-- The rest of the detailed route, the ECO, the views, the sign-off verdict, the own checks, the power table,
+- The ECO, the views, the sign-off verdict, the own checks, the power table,
   IR drop at both bump phases and the models' accuracy of r19.
 - The second route of r19's global route at another thread count (``make route-repeat``), which needs the
   machine to itself after r19 ends.
