@@ -117,11 +117,73 @@ The lanes fill the north between the P SRAMs, the gain unit sits south of them i
 south-east toward the LLR pins, and the intake and the register port south-west beside the window SRAMs and
 their pins.
 
+The ECO stage
+=============
+
+The ECO read setup at +18.5 ps and hold at +12.4 ps on its extraction of the routed database. Its clock round
+then took one more delay buffer off the port registers' branch::
+
+   Port registers: 234 port registers on clk at 449.1 ps, all registers at 435.5 ps
+   Port registers: branch clkbuf_regs_0_clk behind 13 delay buffers of 18.4 ps, 1 taken out, furthest port register then 34.7 ps from the mean
+   ECO: 0 instances added or changed
+   ECO: 1 nets changed
+   ECO: wires of 122583 nets cleared, the block is routed again
+
+In r17 and r18 neither round changed anything. Here the round routes the whole block again, which on this
+machine takes as long as the flow's own detailed route (3 h 45 min), and the session could not hold it. The run
+was stopped at 02:45 in that route, with every stage up to the flow's final database done and its stamps kept.
+``make signoff`` in the same folder starts again at the ECO.
+
+Power and IR drop of the flow's database
+========================================
+
+While the machine was free, the sign-off command's power and IR checks were run on r19's flow database (before
+the ECO; ``-D variant=base``), at the integration notes' bump phase and at the swapped one::
+
+   signoff run signoff/dasyure_eq.toml --only power,ir -D variant=base
+   PASS  power        4 of 4 items passed, 817 s
+   PASS  ir           2 of 2 items passed, 1231 s
+   ir drop/VDD pass 0.68114 % (at most 2), 4.77 mV at clkbuf_0_u_burst_ctrl/ctrl_clk_regs (35.154, 20.25)
+   ir drop/VSS pass 1.1023 % (at most 2), 7.72 mV at clkbuf_0_u_burst_ctrl/ctrl_clk (57.132, 17.28)
+
+Power at typical is 43.79 mW on ``test=workload`` (r18: 43.80 mW). VSS drops 1.10% where r18 read 1.88%. The worst VSS
+point is in the same place as in release 1.0, a burst control clock buffer in the south-west window SRAM channel
+(x = 57.1 um, y = 17.3 um), but it reads 7.72 mV against 13.1 mV. The cause of the drop was not traced; the
+placement in that channel changed with the port buffers and the register port's flops.
+
+The run with the bumps at the swapped phase (``signoff/dasyure_eq_swapped.toml``) had not ended when this was
+written.
+
+The views of the flow's database
+================================
+
+The views were also written from the flow's database (before the ECO) into a scratch folder, to see the port
+boundary in them. Every input's pin capacitance is now that of its buffer and a short wire, where release 1.0's
+followed the route to its hold buffer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SS pin capacitance (fF)
+     - release 1.0 (r17)
+     - r19, flow database
+   * - ``reg_addr[0]`` to ``reg_addr[7]``
+     - 0.69 to 1.41
+     - 1.05 to 1.12
+   * - ``reg_wdata[20]`` to ``reg_wdata[25]``
+     - 2.65 to 4.56
+     - 1.08 to 1.13
+   * - ``smp_data[0]``
+     - 0.63
+     - 1.09
+
+These are not release 1.0.1's views: those come from the ECO's database.
+
 What is not in this record
 ==========================
 
-- The ECO, the views, the sign-off verdict, the own checks, the power table,
-  IR drop at both bump phases and the models' accuracy of r19.
+- The ECO's route and timing rounds, the views, the sign-off verdict, the own checks, the power table, IR
+  drop on the ECO's database and the models' accuracy of r19.
 - The second route of r19's global route at another thread count (``make route-repeat``), which needs the
   machine to itself after r19 ends.
 - A clean rebuild at the commit that holds release 1.0.1's views.

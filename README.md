@@ -11,7 +11,7 @@ a 200 MHz register port. The block has one level, so its flat timing is the sign
 Routed layout, run r18 (commit 3b4a434): P SRAMs in the north corners, window SRAM pairs in the south corners,
 pins between them.
 
-**Work in progress at this commit: release 1.0.1, a port boundary in the flow (a fixed buffer at every signal port, the register port's flops at their pins) and IR drop at both bump phases. The committed views are still release 1.0's, so `make signoff` at this commit is expected to fail `[[rebuilt]]` until release 1.0.1's views land with their run record. Release 1.0 below stays as it was signed off. Release 1.1 (the carried-state guard) exists so far as a specification, a model and RTL and testbench patches under `eco/`, which CI checks on a patched copy (`make ci-eco-function`). Its layout ECO (`make guard`) derives a 519-cell edit from the two synthesized netlists and places it; the edit has not yet been routed or signed off.**
+**Work in progress at this commit: release 1.0.1, a port boundary in the flow (a fixed buffer at every signal port, the register port's flops at their pins) and IR drop at both bump phases. The committed views are still release 1.0's, so `make signoff` at this commit is expected to fail `[[rebuilt]]` until release 1.0.1's views land with their run record. Run r19, the first build of this flow from a clean checkout, has reached the ECO stage ([r19](runs/r19_port_boundary.rst)). Release 1.0 below stays as it was signed off. Release 1.1 (the carried-state guard) exists so far as a specification, a model and RTL and testbench patches under `eco/`, which CI checks on a patched copy (`make ci-eco-function`). Its layout ECO (`make guard`) derives a 519-cell edit from the two synthesized netlists and places it; the edit has not yet been routed or signed off.**
 
 **Status of release 1.0: signed off. `make signoff` from a clean checkout of commit 3b4a434 (run r18) gave `SIGNOFF PASS
 dasyure_eq: 29 passed; not applicable: frozen, antenna, levels, faults, record` with `signoff/pending` empty, and
