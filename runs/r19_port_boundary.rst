@@ -151,8 +151,29 @@ point is in the same place as in release 1.0, a burst control clock buffer in th
 (x = 57.1 um, y = 17.3 um), but it reads 7.72 mV against 13.1 mV. The cause of the drop was not traced; the
 placement in that channel changed with the port buffers and the register port's flops.
 
-The run with the bumps at the swapped phase (``signoff/dasyure_eq_swapped.toml``) had not ended when this was
-written.
+With the bumps at the swapped phase (``signoff/dasyure_eq_swapped.toml``, VSS on the first bump and VDD 25 um
+further in each direction, so VDD has 30 feed points and VSS 54)::
+
+   signoff run signoff/dasyure_eq_swapped.toml --only power,ir -D variant=base
+   PASS  ir           2 of 2 items passed, 1464 s
+   drop/VDD pass 1.1911 % (at most 2), 8.34 mV at clkbuf_0_u_burst_ctrl/ctrl_clk_regs (35.154, 20.25)
+   drop/VSS pass 0.85486 % (at most 2), 5.98 mV at sram_clock_u_window0_buffer (20.412, 42.66)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Static drop, r19 flow database
+     - VDD
+     - VSS
+   * - bumps as the integration notes give them
+     - 0.68%
+     - 1.10%
+   * - bumps at the swapped phase
+     - 1.19%
+     - 0.85%
+
+Both rails stay within 2% at both phases, so the grid was not changed. These figures are of the database
+before the ECO; the ECO's own run repeats them on its database.
 
 The views of the flow's database
 ================================
