@@ -172,7 +172,9 @@ further in each direction, so VDD has 30 feed points and VSS 54)::
      - 1.19%
      - 0.85%
 
-Both rails stay within 2% at both phases, so the grid was not changed. These figures are of the database
+Both rails stay within 2% at both phases, so the grid was not changed. ``make signoff`` relies on the second
+run's exit status, so a scratch copy of the swapped configuration with one feed point a rail was run the same
+way: it ended ``SIGNOFF FAIL`` with exit status 1 (18.6% on each rail, at ``u_window3/u_ram``). These figures are of the database
 before the ECO; the ECO's own run repeats them on its database.
 
 The views of the flow's database
