@@ -133,21 +133,21 @@ A transfer happens in a ``clk`` cycle where ``smp_valid`` and ``smp_ready`` are 
 symbol, and a burst is 148 transfers in symbol order. ``smp_data`` and ``smp_tag`` must be stable while
 ``smp_valid`` is high, and ``smp_valid`` must stay high until the transfer happens.
 
-``smp_ready`` is a flop. Inside a burst it is high. At a burst boundary the context of the next burst is not
-known until its first transfer arrives, so ``smp_ready`` is high there only while both contexts have a free
-buffer and the enable bit is set. A source must therefore expect ``smp_ready`` to drop between bursts whenever
-either context's buffers are busy. The first transfer of a burst allocates the lowest-numbered free buffer of the
-context that ``smp_tag[0]`` names, and copies the context's configuration into the burst's record.
+``smp_ready`` is a flop. Inside a burst it is high. At a burst boundary the context of the next burst is not known
+until its first transfer arrives, so ``smp_ready`` is high there exactly in a cycle after one in which the enable
+bit was set and both contexts had a free buffer. A source must therefore expect ``smp_ready`` to drop between bursts
+whenever either context's buffers are busy. The first transfer of a burst allocates the lowest-numbered free buffer
+of the context that ``smp_tag[0]`` names, and copies the context's configuration into the burst's record.
 
 Clearing the enable bit lets the burst in progress finish, then holds ``smp_ready`` low at the next boundary.
 
 LLR output
 ==========
 
-A beat moves in a ``clk`` cycle where ``llr_valid`` and ``llr_ready`` are both high. ``llr_data`` and ``llr_tag``
-hold while ``llr_valid`` is high. Each burst leaves as eight beats in data order, and bursts leave in the order
-their first transfers arrived. The decoder may hold ``llr_ready`` low for any time. The filter then stops, and the
-engine stops after it finishes the burst it is training, so no LLR is lost.
+A beat moves in a ``clk`` cycle where ``llr_valid`` and ``llr_ready`` are both high. Once ``llr_valid`` is high it
+stays high, and ``llr_data`` and ``llr_tag`` hold, until the beat moves. Each burst leaves as eight beats in data
+order, and bursts leave in the order their first transfers arrived. The decoder may hold ``llr_ready`` low for any
+time. The filter then stops, and the engine stops after it finishes the burst it is training, so no LLR is lost.
 
 A beat's LLRs follow *Dasyure-EQ specification*, section Arithmetic. A beat never mixes two bursts.
 
@@ -156,16 +156,18 @@ Register port
 
 An access is a four-phase handshake on ``clk_reg``:
 
-1. The master sets ``reg_we``, ``reg_addr`` and ``reg_wdata``, then raises ``reg_req``. It holds all of them until
-   ``reg_ack`` rises.
+1. The master sets ``reg_we``, ``reg_addr`` and ``reg_wdata`` no later than the ``clk_reg`` cycle in which it
+   raises ``reg_req``, and holds them until ``reg_ack`` rises.
 2. The block performs the access on ``clk`` and raises ``reg_ack``. After a read, ``reg_rdata`` is valid in the
    same ``clk_reg`` cycle and holds while ``reg_ack`` is high.
 3. The master lowers ``reg_req``.
 4. The block lowers ``reg_ack``. The next request may be raised in the cycle after that.
 
-An access takes about 8 ``clk`` cycles and 6 ``clk_reg`` cycles. A write takes effect in the ``clk`` cycle in which
-it is performed, before ``reg_ack`` rises. A read returns the register as it was in the ``clk`` cycle in which it is
-performed, and that value holds until ``reg_req`` falls.
+At the clock frequencies of the Ports table, ``reg_ack`` rises at most 5 ``clk_reg`` cycles after ``reg_req`` rises,
+and falls at most 5 after ``reg_req`` falls, while the compute reset is released. *Dasyure-EQ specification*,
+section Clocks and resets, derives this bound. A write takes effect in the ``clk`` cycle in which it is performed,
+before ``reg_ack`` rises. A read returns the register as it was in the ``clk`` cycle in which it is performed, and
+that value holds until ``reg_req`` falls.
 
 Registers
 ---------
@@ -195,8 +197,9 @@ are ignored. Reset values apply after a compute reset.
      - ``STATUS``
      - RO
      - 0
-     - [2:0], [6:4], [10:8], [14:12] state of buffers 0 to 3; [16] engine busy; [17] filter busy;
-       [18], [19] state-valid flag of contexts 0 and 1; [20] enable
+     - [2:0], [6:4], [10:8], [14:12] state of buffers 0 to 3; [16] engine busy, high while a buffer is training
+       or trained (state 3 or 4); [17] filter busy, high while a buffer is filtering (state 5); [18], [19]
+       state-valid flag of contexts 0 and 1; [20] enable
    * - 0x03
      - ``PARAM``
      - RO
@@ -273,6 +276,10 @@ Where requests meet
      - the read returns the value of the ``clk`` cycle in which it is performed
    * - a burst of context c and a burst of the other context
      - trained and sent in the order their first transfers arrived
+   * - the last LLR beat of a context-c buffer and a first transfer of a context-c burst in the same or the next
+       ``clk`` cycle
+     - the burst takes the context's other buffer. If that buffer is busy too, ``smp_ready`` is low in both
+       cycles, and the first transfer can be taken from the third cycle after the beat, into the freed buffer
    * - both buffers of context c busy and a context-c burst offered
      - ``smp_ready`` stays low at the boundary until a buffer is free in both contexts
    * - a ``TRIPS`` write and the end of a tripped burst's training in the same ``clk`` cycle
@@ -304,7 +311,10 @@ Register reset alone
 ``rst_reg_n`` resets the ``clk_reg`` half of the register port and, through the handshake reset, its ``clk``
 half. ``reg_ack`` is low while it acts. An access in progress is abandoned, and a write that was already performed
 stays. The compute side and its bursts, configuration and counters are not touched. A request that is high when
-the reset ends, including in its first ``clk_reg`` cycle, is performed once and acknowledged.
+the reset ends, including in its first ``clk_reg`` cycle, is performed once and acknowledged. It is performed as a
+new access, with the fields on the pins when the request is registered after the reset, so a master that keeps
+``reg_req`` high across the reset holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` valid until that ``reg_ack``
+rises.
 
 Integration notes
 =================

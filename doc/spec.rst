@@ -68,8 +68,10 @@ takes 16/L cycles to issue and one RLS update takes exactly
 
     U = 512/L + 24 cycles (56 at 16 lanes, 88 at 8).
 
-A burst takes at most 142 U + 800 cycles (8,752 at 16 lanes). The choice of ``LANES`` follows the first synthesis
-and is recorded in the run records.
+A burst takes at most 142 U + 800 cycles at 8 lanes (13,296) and at most 8,750 cycles at 16 lanes, the bound that
+the requirements set there. At 16 lanes 142 U + 800 would give 8,752, so it is not used as the bound. The estimate
+of section Throughput, about 142 U + 500, gives 8,452 at 16 lanes and stays within 8,750. The choice of ``LANES``
+follows the first synthesis and is recorded in the run records.
 
 Burst format and data order
 ===========================
@@ -546,15 +548,16 @@ Buffer b (0 to 3) is window SRAM b and belongs to context b/2. It moves through 
      - the filter takes the job
    * - 5
      - filtering
-     - its last LLR beat is accepted
+     - two ``clk`` cycles after its last LLR beat is accepted (free from cycle t + 2 for a beat accepted in
+       cycle t)
 
 When its first transfer is accepted, the burst's buffer copies the context's configuration (training code, m,
 scale, initial P exponent, carry) into the buffer's record. Training and the demapper use that record, so a
 register write changes only bursts whose first transfer is accepted after the write. The filter job carries its
 own weights and demapper factor, so the next burst of the context can train while the filter works.
 
-The engine waits between bursts only while the filter still holds the previous job. The filter takes a job only
-when its output of the previous job is done.
+The engine starts a burst only after the filter has taken the previous job, so no buffer is training while another
+is trained. The filter takes a job only when its output of the previous job is done.
 
 Update schedule
 ===============
@@ -609,9 +612,9 @@ Throughput
 ----------
 
 From idle, a burst's last sample is followed by about 8 cycles of start, 142 U cycles of training, a few cycles of
-step 11, about 470 cycles of filtering and the output drain: about 142 U + 500 cycles, against the bound of
-142 U + 800. Back to back, the interval between last LLR beats is 142 U plus the start and end cycles, since the
-filter works during the next training.
+step 11, about 470 cycles of filtering and the output drain: about 142 U + 500 cycles, against the bound of section
+Sizing. Back to back, the interval between last LLR beats is 142 U plus the start and end cycles, since the filter
+works during the next training.
 
 Power and clock gating
 ======================
@@ -651,6 +654,16 @@ request is high. On the ``clk`` side a read loads a 32-bit read-hold register in
 level rises, and it holds until the request level falls. The acknowledge level crosses back through a two-flop
 synchronizer, and the ``clk_reg`` side captures the read-hold register only after it sees that level. The
 registers themselves live on ``clk``.
+
+The access time follows from these flops. The ``clk_reg`` edge after ``reg_req`` rises registers the request. On
+``clk`` the two synchronizer flops, the access flop and the acknowledge level follow within four ``clk`` periods
+(4.70 ns), less than one ``clk_reg`` period. The acknowledge synchronizer therefore takes the level at the next
+``clk_reg`` edge, or at the one after when the level changes inside that flop's setup window, and its second flop
+and ``reg_ack`` add two edges. ``reg_ack`` rises four or five ``clk_reg`` cycles after ``reg_req``. The fall skips
+the access flop and settles within three ``clk`` periods (3.53 ns), well inside one ``clk_reg`` period, so it takes
+four cycles. Five cycles each way hold at any phase as long as four ``clk`` periods plus flop delays stay under two
+``clk_reg`` periods, which any ``clk_reg`` period above 2.5 ns meets. RTL simulation, which has no flop delays,
+gives four cycles each way for ``clk_reg`` periods from 4.9 to 5.1 ns at every phase to ``clk`` in 1 ps steps.
 
 Resets
 ------
