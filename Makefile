@@ -496,3 +496,16 @@ $(STAMPS)/guard.done: $(STAMPS)/guard.hash $(STAMPS)/eco.done
 	$(ORFS) FLOW_VARIANT=guard run RUN_SCRIPT=$(CURDIR)/flow/eco/timing.tcl RUN_LOG_NAME_STEM=6_0_eco_timing
 	$(ORFS) FLOW_VARIANT=guard do-6_report do-gds
 	touch $@
+
+# CROSSINGS OF THE PATCHED DESIGN
+# Until release 1.1 has a layout, sign-off's crossings check reads the patched
+# copy's floorplan database, whose flops are scan flops with no chain stitched.
+ECO_CROSSINGS := $(GUARD_FLOW)/results/asap7/dasyure_eq/crossings
+
+.PHONY: eco-crossings
+eco-crossings: eco-synth
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE) FLOW_BUILD=$(abspath $(GUARD_FLOW)) NUM_CORES=$(NUM_CORES) floorplan
+	mkdir -p $(ECO_CROSSINGS)
+	cp $(GUARD_FLOW)/results/asap7/dasyure_eq/base/2_floorplan.odb $(ECO_CROSSINGS)/6_final.odb
+	cd $(ECO_SOURCE) && signoff run signoff/dasyure_eq.toml --only crossings -D flow=$(abspath $(GUARD_FLOW)) \
+	  -D variant=crossings --out $(CURDIR)/build/eco/crossings

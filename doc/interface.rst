@@ -165,9 +165,9 @@ An access is a four-phase handshake on ``clk_reg``:
 
 At the clock frequencies of the Ports table, ``reg_ack`` rises at most 5 ``clk_reg`` cycles after ``reg_req`` rises,
 and falls at most 5 after ``reg_req`` falls, while the compute reset is released. *Dasyure-EQ specification*,
-section Clocks and resets, derives this bound. A write takes effect in the ``clk`` cycle in which it is performed,
-before ``reg_ack`` rises. A read returns the register as it was in the ``clk`` cycle in which it is performed, and
-that value holds until ``reg_req`` falls.
+section Clocks and resets, derives this bound. A write takes effect in the ``clk`` cycle in which it is performed
+(``TRIPS`` two cycles later, see below), before ``reg_ack`` rises. A read returns the register as it was in the
+``clk`` cycle in which it is performed, and that value holds until ``reg_req`` falls.
 
 Registers
 ---------
@@ -251,12 +251,14 @@ are ignored. Reset values apply after a compute reset.
 A write of m outside 4 to 8 stores the nearest bound, and a read returns the stored value. Unused bits read as 0.
 Buffer state codes are those of *Dasyure-EQ specification*, section Burst control.
 
-``TRIPS`` exists from release 1.1, and in releases 1.0 and 1.0.1 index 0x0B reads 0 like any unlisted address.
-A context's count goes up by one for every burst of that context that trips the carried-state guard, erased or
-not, in the ``clk`` cycle in which the burst's training ends. It holds at 255. A write loads both counts from
-bits 15:0, so software can clear them and a testbench can preload a count near saturation. The compute reset
-clears both counts, and ``STATUS`` is the same in every release. The guard itself is described in *Dasyure-EQ
-specification*, section Carried-state guard.
+``TRIPS`` exists from release 1.1, and in releases 1.0 and 1.0.1 index 0x0B reads 0 like any unlisted address. A
+context's count goes up by one for every burst of that context that trips the carried-state guard, erased or not,
+two ``clk`` cycles after the burst's training ends. It holds at 255. A write loads both counts from bits 15:0, so
+software can clear them and a testbench can preload a count near saturation. The write is taken in the cycle in
+which it is performed and loads the counts two ``clk`` cycles later, so a write and a trip still meet as the table
+below gives, and the next access always reads the loaded value. The compute reset clears both counts, and
+``STATUS`` is the same in every release. The guard itself is described in *Dasyure-EQ specification*, section
+Carried-state guard.
 
 Where requests meet
 -------------------

@@ -650,7 +650,10 @@ Clocks and resets
 The ``clk_reg`` domain holds only the registered request, write flag, address and write data, the acknowledge
 synchronizer, the ``reg_ack`` flop and the read-data flops. The request level crosses into ``clk`` through a
 two-flop synchronizer. Address and write data cross as qualified data, held stable by the protocol while the
-request is high. On the ``clk`` side a read loads a 32-bit read-hold register in the cycle that the acknowledge
+request is high. Between accesses they change while ``clk`` runs, so on ``clk`` they are read only by registers
+behind the configuration gate and the read-hold gate, whose enables are the access flop, and no other gate enable
+or register reads them. The sign-off configuration names each of these registers, so a new one that reads the
+fields shows as an unlisted crossing. On the ``clk`` side a read loads a 32-bit read-hold register in the cycle that the acknowledge
 level rises, and it holds until the request level falls. The acknowledge level crosses back through a two-flop
 synchronizer, and the ``clk_reg`` side captures the read-hold register only after it sees that level. The
 registers themselves live on ``clk``.

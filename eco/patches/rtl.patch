@@ -56,7 +56,7 @@ index 6a218d0..2f16ede 100644
    // The Newton step runs on the wide multiplier as rm = (seed 2^31 + seed d + 2^31) >> 32 with
    // d = 2^31 - a seed, which fits 24 bits for every table entry.
 diff --git a/rtl/regs.sv b/rtl/regs.sv
-index df2531a..9884606 100644
+index df2531a..842ab5a 100644
 --- a/rtl/regs.sv
 +++ b/rtl/regs.sv
 @@ -20,7 +20,8 @@ module regs
@@ -85,18 +85,50 @@ index df2531a..9884606 100644
  
    always_comb begin
      m_written = wdata[3:0];
-@@ -83,6 +86,29 @@ module regs
+@@ -83,6 +86,61 @@ module regs
    assign config0 = {cfg0, code0};
    assign config1 = {cfg1, code1};
  
 +  // TRIP COUNTS
-+  // A write in the cycle of a trip wins, and that trip is not counted.
-+  logic       trips_clk;
-+  logic [7:0] trips [2];
++  // The command fields change between accesses while clk runs, so the TRIPS write is taken under the
++  // configuration gate, and the count gate opens on flops alone. The write and the trip both reach the counts
++  // two cycles late, so a write still wins over a trip of its own cycle.
++  logic        trips_clk;
++  logic [7:0]  trips [2];
++  logic        trips_write;            // the last access wrote TRIPS
++  logic [15:0] trips_data;
++  logic        access_done;
++  logic        trips_load;
++  logic [1:0]  trips_event;
++  logic [1:0]  trips_count;
++  logic        trips_enable;
++
++  always_ff @(posedge config_clk)
++    if (rst) begin
++      trips_write <= 1'b0;
++    end else begin
++      trips_write <= write_trips;
++      if (write_trips) trips_data <= wdata[15:0];
++    end
++
++  always_ff @(posedge clk)
++    if (rst) begin
++      access_done  <= 1'b0;
++      trips_event  <= 2'b00;
++      trips_load   <= 1'b0;
++      trips_count  <= 2'b00;
++      trips_enable <= 1'b0;
++    end else begin
++      access_done  <= access;
++      trips_event  <= trips_add;
++      trips_load   <= trips_write & access_done;
++      trips_count  <= trips_event;
++      trips_enable <= (trips_write & access_done) | (|trips_event);
++    end
 +
 +  clock_gate u_cg_trips (
 +    .clk         (clk),
-+    .enable      (write_trips | (|trips_add) | rst),
++    .enable      (trips_enable | rst),
 +    .test_enable (scan_en),
 +    .gated_clk   (trips_clk)
 +  );
@@ -105,9 +137,9 @@ index df2531a..9884606 100644
 +    for (int c = 0; c < 2; c++) begin
 +      if (rst)
 +        trips[c] <= 8'd0;
-+      else if (write_trips)
-+        trips[c] <= wdata[8*c +: 8];
-+      else if (trips_add[c] && trips[c] != 8'd255)
++      else if (trips_load)
++        trips[c] <= trips_data[8*c +: 8];
++      else if (trips_count[c] && trips[c] != 8'd255)
 +        trips[c] <= trips[c] + 8'd1;
 +    end
 +  end
@@ -115,7 +147,7 @@ index df2531a..9884606 100644
    // READ
    assign status = {11'd0, enable, state_valid, filter_busy, engine_busy,
                     1'b0, buffer_state[11:9], 1'b0, buffer_state[8:6],
-@@ -102,6 +128,7 @@ module regs
+@@ -102,6 +160,7 @@ module regs
        8'h08:   rdata = {16'd0, update_max};
        8'h09:   rdata = {8'd0, burst_last};
        8'h0A:   rdata = burst_count;
