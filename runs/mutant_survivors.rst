@@ -49,3 +49,12 @@ On the release 1.1 patched copy (``make ci-eco-function`` on commit 0dd2a19, thr
 the patch moved them to (``update_ctrl.sv`` line 318 and ``row_norm.sv`` line 109). One mutant of the draw lies
 in the guard, the saturation compare of ``TRIPS``, and ``test=carry`` catches it. Line coverage there is 99.25%
 and branch coverage 98.06%.
+
+With the trip counts moved behind the configuration gate (commit 0dab2fa), the draw on the patched copy left a
+third survivor, 108: ``u_regs.access_done`` stuck at 1 in the load of the counts. The counts then reload the
+written value at every later count event until the next access of any kind, so a trip that follows a ``TRIPS``
+write with no access in between is lost. No case had such a trip. ``test=carry`` now writes ``TRIPS`` to
+0x0000_0305, sends three fresh bursts that trip (two in context 0, one in context 1) with no register access, and
+expects 0x0000_0407. On the patched copy the draw then catches 29 of 30 over all modules and 19 of 20 in control
+logic, with survivors 23 and 96 only. The same change made by hand in a scratch copy failed the bench with
+``TRIPS counted on from a preset: register 0x0b read 0x00000305, expected 0x00000407``.

@@ -1,5 +1,5 @@
 diff --git a/tb/dasyure_eq_tb.sv b/tb/dasyure_eq_tb.sv
-index aadd0fe..a798e94 100644
+index aadd0fe..ca4d010 100644
 --- a/tb/dasyure_eq_tb.sv
 +++ b/tb/dasyure_eq_tb.sv
 @@ -16,6 +16,7 @@ module dasyure_eq_tb;
@@ -373,7 +373,7 @@ index aadd0fe..a798e94 100644
          default: addr = REG_STATUS;
        endcase
        master_gap = draw(test_rng, 0, 40);
-@@ -1811,9 +1985,96 @@ module dasyure_eq_tb;
+@@ -1811,9 +1985,129 @@ module dasyure_eq_tb;
      for (int i = 0; i < 24; i++)
        send_scenario(3'(i % 2 + 2 * (i % 3)), sc[i % 2]);
      wait_done("carried bursts");
@@ -435,6 +435,39 @@ index aadd0fe..a798e94 100644
 +    expect_trips(32'h0000_FFFF, "TRIPS held at 255");
 +    reg_write(REG_TRIPS, 32'd0);
 +    expect_trips(32'd0, "TRIPS cleared");
++    guard_preset();
++  endtask
++
++  // A preset of TRIPS, then fresh bursts that trip in both contexts with no register access until all have left.
++  // Each count must go on from the written value. Both configurations are written ahead of the preset, because
++  // send_case writes one whenever it changes.
++  task automatic guard_preset();
++    bit [31:0] growth_cfg;
++    bit [31:0] sum_cfg;
++    scenario_t growth_link;
++    scenario_t sum_link;
++    int issued;
++    growth_cfg = cfg_word(4, 255, 15, 1'b0);
++    sum_cfg = cfg_word(4, 2, 21, 1'b0);
++    growth_link = case_link(20.0, 0.25, 64'h6C5E_0000);
++    sum_link = case_link(35.0, 29.0 / 256.0, 64'h6D5E_002B);
++    note("guard: trips after a TRIPS preset with no access between");
++    reg_write(REG_CFG0, growth_cfg);
++    reg_write(REG_CFG1, sum_cfg);
++    reg_write(REG_TRIPS, 32'h0000_0305);
++    issued = master_issued;
++
++    // two trips in context 0, one in context 1
++    send_case(3'd0, growth_cfg, growth_link, 64'h6C5E_0001, KIND_GROWTH, 1120);
++    send_case(3'd3, sum_cfg, sum_link, 64'h6D5E_0000_2B00);
++    send_case(3'd2, growth_cfg, growth_link, 64'h6C5E_0001, KIND_GROWTH, 1120);
++    wait_done("trips after a TRIPS preset");
++    if (master_issued != issued)
++      fail($sformatf("bench error: %0d register access(es) between the TRIPS preset and the trips",
++                     master_issued - issued));
++    expect_trips(32'h0000_0407, "TRIPS counted on from a preset");
++    reg_write(REG_TRIPS, 32'd0);
++    expect_trips(32'd0, "TRIPS cleared after the preset");
 +  endtask
 +
 +  // Fresh bursts of context 0 that trip on the last update. Row 15 trips the growth words, and the next burst
@@ -472,7 +505,7 @@ index aadd0fe..a798e94 100644
    endtask
  
    // Random streams, configurations, gaps and decoder patterns.
-@@ -1895,12 +2156,12 @@ module dasyure_eq_tb;
+@@ -1895,12 +2189,12 @@ module dasyure_eq_tb;
        "quarter":       time_limit_ns = 300000.0;
        "idle":          time_limit_ns = 100000.0;
        "backpressure":  time_limit_ns = 300000.0;

@@ -11,7 +11,7 @@ a 200 MHz register port. The block has one level, so its flat timing is the sign
 Routed layout, run r18 (commit 3b4a434): P SRAMs in the north corners, window SRAM pairs in the south corners,
 pins between them.
 
-**Work in progress at this commit: release 1.0.1, a port boundary in the flow (a fixed buffer at every signal port, the register port's flops at their pins) and IR drop at both bump phases. The committed views are still release 1.0's, so `make signoff` at this commit is expected to fail `[[rebuilt]]` until release 1.0.1's views land with their run record. Run r19, the first build of this flow from a clean checkout, has reached the ECO stage ([r19](runs/r19_port_boundary.rst)). Release 1.0 below stays as it was signed off. Release 1.1 (the carried-state guard) exists so far as a specification, a model and RTL and testbench patches under `eco/`, which CI checks on a patched copy (`make ci-eco-function`). Its layout ECO (`make guard`) derives a 519-cell edit from the two synthesized netlists and places it; the edit has not yet been routed or signed off.**
+**Work in progress at this commit: release 1.0.1, a port boundary in the flow (a fixed buffer at every signal port, the register port's flops at their pins) and IR drop at both bump phases. The committed views are still release 1.0's, so `make signoff` at this commit is expected to fail `[[rebuilt]]` until release 1.0.1's views land with their run record. Run r19, the first build of this flow from a clean checkout, reached the ECO stage ([r19](runs/r19_port_boundary.rst)), and run r20 rebuilds it. Since r19 the ECO's clock round moves the port registers' branch only when its furthest register is more than 45 ps from the mean (three quarters of the limit), because one delay buffer taken out there routed the whole block again. Release 1.0 below stays as it was signed off. Release 1.1 (the carried-state guard) exists so far as a specification, a model and RTL, testbench and sign-off configuration patches under `eco/`, which CI checks on a patched copy (`make ci-eco-function`). Its trip counts take the register port's fields only behind the configuration gate, and `make eco-crossings` runs sign-off's crossings check on the patched copy's floorplan netlist ([crossings of release 1.1](runs/release_1_1_crossings.rst)). Its layout ECO (`make guard`) derives the edit from the two synthesized netlists (562 cells added with the current patch) and places it; the scripts were tried up to placement at commit ecd2f2d with an earlier patch of 519 cells, and the edit has not yet been routed or signed off.**
 
 **Status of release 1.0: signed off. `make signoff` from a clean checkout of commit 3b4a434 (run r18) gave `SIGNOFF PASS
 dasyure_eq: 29 passed; not applicable: frozen, antenna, levels, faults, record` with `signoff/pending` empty, and
@@ -85,6 +85,11 @@ estimates.
 - Power and IR figures rest on the SRAMs' typical-only views and the specification's SRAM power, so they are
   estimates.
 - The DRC deck runs on 79 of the die's 392 windows.
+- The crossings check sees a register that reads the register port's fields only if it is missing from the
+  `qualified` entry's endpoint list. The entry's `gated_by` gates do not bound its endpoints: with release 1.1's
+  earlier trip counts added to that list, the check passed although they sat behind another gate
+  ([crossings of release 1.1](runs/release_1_1_crossings.rst)). Whether a gate enable or mux select that reads the
+  fields is free of hazards is checked by no tool, so such logic must stay behind the access gates by design.
 - Carried state above about 20 dB SNR can lose positive definiteness of P (specification, "Carried state at high
   SNR"); software should set carry only below about 20 dB. Release 1.1's guard removes this limit once it is
   built and signed off.
@@ -101,10 +106,11 @@ project's sign-off. Only
 | `make ci` | the CI test: function checks (lock, design, bench, coverage, mutants), the model self-check, the flow through global placement with its own checks, and `signoff run --early` on the placed database |
 | `make model` | the reference model's self-check |
 | `make synth`, `floorplan`, `place`, `cts`, `global_route`, `route`, `final` | the flow stages to GDS; each starts from the previous stage's database and runs again only when its inputs' content changes |
-| `make eco` | the ECO stage on the routed database, in a flow variant of its own: clock arrivals and clock pin slew first, then slew, setup and hold with 3 ps margins on extracted parasitics of every corner. A round that changes nothing hands on its input; one that changes something routes the whole block again (about 1.5 h), since the router with every old wire kept outgrew the machine's memory (r14) |
+| `make eco` | the ECO stage on the routed database, in a flow variant of its own: clock arrivals (only past 45 ps of port skew) and clock pin slew first, then slew, setup and hold with 3 ps margins on extracted parasitics of every corner. A round that changes nothing hands on its input; one that changes something routes the whole block again (about 1.5 h), since the router with every old wire kept outgrew the machine's memory (r14) |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, SS and FF Liberty with the outline area, scan netlist, SPEF, SDC, pin order, scan chain description and area by unit; `make power-table` and `make views-accuracy` add the power and IR table and the models' accuracy against the flat block |
 | `make checks` | the project's own checks on the final database (floorplan and pins, scan shift, reset unknowns, power ratios, gating and SLVT share, operand isolation); `make checks-bad-inputs` shows each failing on a bad input |
 | `make signoff` | everything from a clean checkout: the flow, the ECO, the views, `signoff run signoff/dasyure_eq.toml` in every mode at every corner (which also compares the committed views in `views/` with the new ones), `make checks`, the power table and the models' accuracy, all on the ECO's database. On 8 threads (r18, with other runs beside it from placement into the detailed route): 4 h 10 min in all; flow 2 h 31 min with a detailed route of 1 h 42 min and 35.8 GB, ECO 21 min, views 7 min, sign-off command 22 min, own checks 42 min, power table and accuracy 7 min. r17 took 3 h 47 min |
+| `make eco-crossings` | release 1.1's patched copy synthesized and floorplanned in `build/eco/flow`, and sign-off's crossings check on that netlist with the patched configuration (about 15 min) |
 | `signoff run signoff/dasyure_eq.toml --release --out build/signoff_release` | the release run on a finished build: every check and the release bars (20 min at `-j 8` in r18, at commit 4dc83f1) |
 
 `.ci/run` installs what is missing and runs `make ci`.
