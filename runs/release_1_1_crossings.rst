@@ -45,6 +45,10 @@ layout yet. The check is ``signoff run signoff/dasyure_eq.toml --only crossings`
      - PASS, 9 of 9 items
      - 1,362
 
+``make eco-crossings`` at 0dab2fa, which synthesizes and floorplans the patched copy in a folder of its own and
+runs the check from the copy's root, gave the third row's verdict again: ``PASS  crossings    9 of 9 items
+passed, 50 s``.
+
 The failing run names the cause::
 
    fail unlisted/func: 169 crossings with no [[crossing]] entry: u_reg_port.addr[7] (clk_reg) to
