@@ -253,3 +253,4 @@ Records
 - :doc:`r18_repeatable_signoff`: r18, ``make signoff`` from a clean checkout of 3b4a434 with the flow's address-space randomization off: ``SIGNOFF PASS`` in the run itself, the route and views of r17 repeated byte for byte.
 - :doc:`r19_port_boundary`: r19, the release 1.0.1 flow with fixed port buffers, from a clean checkout of 4a8d311; recorded to the end of the detailed route.
 - :doc:`release_1_1_crossings`: release 1.1's trip counts moved behind the configuration gate, and the crossings check that fails on the earlier patch and passes on the mend.
+- :doc:`r20_release_1_0_1`: r20, release 1.0.1 from a clean checkout: the route repeats r19's on another machine, the ECO leaves it alone, every sign-off item but the old views passes, IR at both bump phases; its views become release 1.0.1's.

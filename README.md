@@ -6,12 +6,28 @@ midamble and on decisions over the data symbols, and sends 6-bit LLRs scaled by 
 to the channel decoder. It is one flat ASAP7 hard macro (`dasyure_eq`) with six SRAMs, clocked at 850 MHz, with
 a 200 MHz register port. The block has one level, so its flat timing is the sign-off run itself.
 
-<img src="runs/img/r18_layout.png" width="480" alt="Routed layout, run r18">
+<img src="runs/img/r20_units_final.png" width="480" alt="Final layout of release 1.0.1, run r20, cells coloured by unit">
 
-Routed layout, run r18 (commit 3b4a434): P SRAMs in the north corners, window SRAM pairs in the south corners,
-pins between them.
+Release 1.0.1's final database, run r20: P SRAMs in the north corners, window SRAM pairs in the south corners,
+pins between them. Lanes green, gain and reduction yellow, the rest of the engine cyan, filter magenta, intake
+red, burst control dark green, register port and registers purple.
 
-**Work in progress at this commit: release 1.0.1, a port boundary in the flow (a fixed buffer at every signal port, the register port's flops at their pins) and IR drop at both bump phases. The committed views are still release 1.0's, so `make signoff` at this commit is expected to fail `[[rebuilt]]` until release 1.0.1's views land with their run record. Run r19, the first build of this flow from a clean checkout, reached the ECO stage ([r19](runs/r19_port_boundary.rst)), and run r20 rebuilds it. Since r19 the ECO's clock round moves the port registers' branch only when its furthest register is more than 45 ps from the mean (three quarters of the limit), because one delay buffer taken out there routed the whole block again. Release 1.0 below stays as it was signed off. Release 1.1 (the carried-state guard) exists so far as a specification, a model and RTL, testbench and sign-off configuration patches under `eco/`, which CI checks on a patched copy (`make ci-eco-function`). Its trip counts take the register port's fields only behind the configuration gate, and `make eco-crossings` runs sign-off's crossings check on the patched copy's floorplan netlist ([crossings of release 1.1](runs/release_1_1_crossings.rst)). Its layout ECO (`make guard`) derives the edit from the two synthesized netlists (562 cells added with the current patch) and places it; the scripts were tried up to placement at commit ecd2f2d with an earlier patch of 519 cells, and the edit has not yet been routed or signed off.**
+**Release 1.0.1 at this commit: its views are committed (64ef3ea) and its sign-off is in progress.** Release
+1.0.1 changes only the flow: a fixed buffer at every signal port, the register port's flops at their pins, and an
+ECO clock round that leaves the port registers' branch alone unless its furthest register is more than 45 ps from
+the mean, because one delay buffer taken out there routes the whole block again. r20, `make signoff` from a clean
+checkout of 268fb12 resumed at ce8d6f6 for the ECO, passed every sign-off item but `[[rebuilt]]`, which still
+compared release 1.0's views; its views are now the committed ones ([r20](runs/r20_release_1_0_1.rst)). Still
+open: `SIGNOFF PASS` from one clean `make signoff` at the views commit, and the comparison of two routes that
+differ. Release 1.0 below stays as it was signed off.
+
+**Release 1.1 (the carried-state guard) exists so far as a specification, a model and RTL, testbench and
+sign-off configuration patches under `eco/`, which CI checks on a patched copy (`make ci-eco-function`).** Its
+trip counts take the register port's fields only behind the configuration gate, and `make eco-crossings` runs
+sign-off's crossings check on the patched copy's floorplan netlist ([crossings of release
+1.1](runs/release_1_1_crossings.rst)). Its layout ECO (`make guard`) derives the edit from the two synthesized
+netlists (562 cells added with the current patch) and places it; the scripts were tried up to placement at commit
+ecd2f2d with an earlier patch of 519 cells, and the edit has not yet been routed or signed off.
 
 **Status of release 1.0: signed off. `make signoff` from a clean checkout of commit 3b4a434 (run r18) gave `SIGNOFF PASS
 dasyure_eq: 29 passed; not applicable: frozen, antenna, levels, faults, record` with `signoff/pending` empty, and
@@ -72,14 +88,19 @@ estimates.
   another machine of the same kind, under `setarch -R`, reached the same global route as r18, but its detailed
   route differed from the first pass on (37,847 violations after it against r18's 37,858), and `[[rebuilt]]`
   failed on 39 SS and 19 FF Liberty entries, all at register port inputs whose hold buffers sat 15 to 17 um from
-  their pins. Every other item passed with r18's figures. Under `setarch -R` one machine has repeated the whole
-  flow once (r18 against r17, [r18](runs/r18_repeatable_signoff.rst)); nothing more is claimed. Release 1.0.1
-  puts a fixed buffer at every port so that the views no longer follow such small route differences; its
-  rebuild and the comparison of two routes are in progress.
-- The CI runs the flow through global placement beside the function checks. On the 2.0 GHz machines of the
-  latest sessions that flow alone takes about 30 minutes (synthesis 9 min, global placement 12.5 min in r19),
-  so CI misses its 20-minute aim there.
-- VSS static drop is 1.88% against the 2% share, set by a clock buffer in the south-west window SRAM channel.
+  their pins. Release 1.0.1 puts a fixed buffer at every port so that the views no longer follow such small route
+  differences. Its two builds so far, r19 and r20 on two machines at 8 threads, routed alike pass for pass (37,355
+  violations after the first, 662,173 um at the end); that is all the repeatability claimed. The comparison of two
+  routes that differ (another thread count, `make route-repeat`) has not finished yet.
+- The ECO's clock round judges the port registers by their latest arrival over the corners, the slow one. In r20
+  it measured 43.9 ps and left the branch alone, while sign-off measured 42.8 ps at SS but 54.4 ps at FF against
+  the 58.8 ps limit. A rebuild whose routed SS figure passes 45 ps takes a delay buffer out and routes the whole
+  block again (about 2 h at 8 threads on a 2.6 GHz machine).
+- CI runs the flow through global placement beside the function checks. A local run of `.ci/run` at ce8d6f6 took
+  976 s on a 2.6 GHz machine beside r20's detailed route; on the 2.0 GHz machines of an earlier session the flow
+  alone took about 30 minutes, so CI misses its 20-minute aim there.
+- VSS static drop is 1.10% at the integration notes' bump phase and VDD 1.19% at the swapped phase in release
+  1.0.1 (r20); release 1.0 had 1.88% on VSS.
 - The Liberty views carry no derates: the top must derate the instance and keep the margins that the
   integration notes give at the ports.
 - Power and IR figures rest on the SRAMs' typical-only views and the specification's SRAM power, so they are
