@@ -12,13 +12,12 @@ Views
 
 ``make views`` writes the hand-off views from the ECO's final database into ``build/views/``. The views that a
 rebuild must repeat are also committed in ``views/``, and every whole sign-off run compares them with the ones
-it has just built. The committed views are those of release 1.0 (commit 48e9beb), built in run r17. Run r18,
-a clean rebuild of commit 3b4a434 with the flow's address-space randomization off, built views equal to them
-byte for byte (run record "r18: make signoff from a clean checkout, with the flow's address-space
-randomization off"). Where a rebuild does not repeat the route, for example where the system refuses
-``setarch -R``, its Liberty views can differ from the committed ones by slightly more than the comparison's 1%
-or 0.5 ps at a few register port entries (run record "r17: make signoff from a clean checkout, and the release
-1.0 sign-off").
+it has just built. The committed views are those of release 1.0.1 (commit 64ef3ea), built in run r20 (run
+record "r20: release 1.0.1 from a clean checkout, and its views"). Their LEF and pin order equal release 1.0's,
+and their Liberty differs at the ports, which now see the port buffers. Release 1.0's views, built in run r17,
+stay at commit 48e9beb. A rebuild repeats the committed views only as far as it repeats the route. The port
+buffers keep small route differences away from the port entries, and how far that holds between two routes that
+differ is not measured yet.
 
 .. list-table::
    :header-rows: 1
@@ -127,11 +126,25 @@ feed at the modem's supply bumps over the block.
 - Each bump lands on the nearest M9 strap of its net, at three points 6 um apart.
 - Each SRAM draws its Liberty power plus 2 mW for each P SRAM and 1 mW for each window SRAM in this analysis.
 
-The limit of 2% of the supply on each rail is the block's share. In r17 the drop was 4.72 mV (0.67% of 0.7 V)
-on VDD and 13.1 mV (1.88%) on VSS, at typical with 43.8 mW at the bench's workload. The VSS figure is set by a
-clock buffer in the channel of the south-west window SRAMs and leaves little of the block's share unused. The top's drop from its bumps
-to these straps comes on top of it, so a top with sparser bumps must repeat the analysis with its own feed
-points.
+The limit of 2% of the supply on each rail is the block's share. The top's bump map can put either net on the
+first bump, so the drop was computed at both phases, at typical with 43.8 mW at the bench's workload (r20):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bumps
+     - VDD
+     - VSS
+   * - as above (VDD 54 feed points, VSS 30)
+     - 4.77 mV, 0.68% of 0.7 V
+     - 7.72 mV, 1.10%
+   * - swapped, VSS at x = 15 + 50i and y = 18 + 50j um (VDD 30 feed points, VSS 54)
+     - 8.34 mV, 1.19%
+     - 5.98 mV, 0.85%
+
+The worst points lie at the burst control's clock buffers near the south-west window SRAMs. The top's drop from
+its bumps to these straps comes on top of it, so a top with sparser bumps must repeat the analysis with its own
+feed points.
 
 Power
 =====
@@ -196,7 +209,7 @@ Clocks and resets
 
 ``clk`` (850 MHz) and ``clk_reg`` (200 MHz) are asynchronous to each other. The port budgets count from the mean
 clock arrival at the block's registers, so the top balances its own port registers to these insertion delays
-(r17, sign-off's mean clock arrival at the registers):
+(r20, sign-off's mean clock arrival at the registers):
 
 .. list-table::
    :header-rows: 1
@@ -205,11 +218,11 @@ clock arrival at the block's registers, so the top balances its own port registe
      - SS
      - FF
    * - ``clk``
-     - 412 ps
-     - 238 ps
+     - 402 ps
+     - 233 ps
    * - ``clk_reg``
-     - 128 ps
-     - 72 ps
+     - 142 ps
+     - 79 ps
 
 Both clocks must run during a reset and for four edges after it. The top drives each reset asynchronously, and
 each is synchronized inside. A compute reset (``rst_n``) alone discards every burst in flight, LLR beats already
