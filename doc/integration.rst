@@ -65,13 +65,14 @@ Timing models
 
 The models are written from constraints without a driving cell on the ports, so the top adds its own driver's
 delay once. Their area is the macro's outline, 37,774 um2. Each model was timed against the flat routed block of
-r17 under the same port budgets (``make views-accuracy``, method in the run record "Hand-off views of r12:
+r20 under the same port budgets (``make views-accuracy``, method in the run record "Hand-off views of r12:
 outline area and timing accuracy"). Without derates on either side the input checks agree exactly and the
-output checks within 1.1 ps, apart from output hold. ``write_timing_model`` leaves the block's derates out,
+output checks within 0.4 ps, apart from output hold. ``write_timing_model`` leaves the block's derates out,
 however, so the models carry none, and the SRAMs' extra 10% is missing as well. The top must put the block's
 cell derates on the macro's instance (``set_timing_derate -early -cell_delay 0.95`` and ``-late -cell_delay
-1.05``). Output setup is then within 1.2 ps of the flat block. The other checks stay optimistic, and the top
-must keep these margins at the macro's ports (r17, worst over the port groups):
+1.05``). Output setup is then within 0.4 ps of the flat block. The other checks stay optimistic, and the top
+must keep these margins at the macro's ports (r20, worst over the port groups; r17's for release 1.0 were 39, 27
+and 46 ps at SS):
 
 .. list-table::
    :header-rows: 1
@@ -80,19 +81,20 @@ must keep these margins at the macro's ports (r17, worst over the port groups):
      - SS
      - FF
    * - input setup
-     - 39 ps
-     - 23 ps
+     - 44 ps
+     - 26 ps
    * - input hold
      - 27 ps
      - 16 ps
    * - output hold
-     - 46 ps
-     - 26 ps
+     - 48 ps
+     - 29 ps
 
 The inputs stay optimistic because a setup or hold value folds the data and clock delays into one number, which
 a derate on the instance cannot split. Output hold stays optimistic because each clock-to-output arc keeps only
-the latest path to its port. The midpoint of each model's clock insertion lies within 5 ps of the flat block's
-mean arrival at SS and 8 ps at FF. Scan ports, resets, shift mode and the typical corner were not compared.
+the latest path to its port. The midpoint of the ``clk`` insertion range in each model lies 25 ps above the flat
+block's mean arrival at SS and 27 ps at FF (r17: within 5 and 8 ps), and for ``clk_reg`` within 2 ps. Scan
+ports, resets, shift mode and the typical corner were not compared.
 
 Placement at the top
 ====================
@@ -149,7 +151,7 @@ feed points.
 Power
 =====
 
-The block's power was computed on the routed netlist of r17 with extracted parasitics and the activity of the
+The block's power was computed on the routed netlist of r20 with extracted parasitics and the activity of the
 bench's workload, quarter-load and idle runs, and ``dasyure_eq_power.csv`` holds the full split (method in the
 run record "Power and IR drop table for the top level"). The standard cells' figures are measured. The SRAMs'
 figures come from views characterized at 0.7 V 25 C only and are used at SS as well, so every figure that
@@ -169,19 +171,19 @@ enabled or not, which makes up most of the SRAMs' idle power.
      - full
      - 32.3
      - 17.8
-     - 0.83
+     - 0.81
      - 14.5
    * - SS 0.63 V 100 C
      - 25%
      - 16.9
-     - 5.80
-     - 0.89
+     - 5.79
+     - 0.87
      - 11.1
    * - SS 0.63 V 100 C
      - idle
      - 11.8
      - 1.92
-     - 1.07
+     - 1.04
      - 9.92
    * - typical
      - full
@@ -192,13 +194,13 @@ enabled or not, which makes up most of the SRAMs' idle power.
    * - typical
      - 25%
      - 17.3
-     - 6.22
+     - 6.24
      - 0.09
      - 11.1
    * - typical
      - idle
      - 11.1
-     - 1.17
+     - 1.20
      - 0.11
      - 9.92
 

@@ -221,6 +221,17 @@ taken with ideal clocks and is only a guide. Areas are standard cells without th
      - +20.0 (global route)
      - 0
      - 0 router
+   * - r20
+     - 7051194
+     - 8
+     - release 1.0.1 (268fb12, ECO at ce8d6f6) from a clean checkout, signed off but for release 1.0's views
+     - 122,504
+     - 15,722
+     - +18.5
+     - 0.0
+     - +12.4
+     - 0
+     - 0 router, deck pass
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run. It is written by
 ``signoff run signoff/dasyure_eq.toml --record`` (r17, the whole run inside ``make signoff``; r18's run recorded

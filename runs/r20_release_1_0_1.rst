@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 r20: release 1.0.1 from a clean checkout, and its views
-=====================================================
+=======================================================
 
 r20 is ``make signoff NUM_CORES=8`` in a fresh clone of commit 268fb12, with build/ linked to an empty folder and
 an empty HOME, started at 16:26:00. Its flow is r19's (commit 4a8d311), the first build of the release 1.0.1
@@ -127,6 +127,42 @@ The LEF and the pin order equal release 1.0's. Commit 64ef3ea holds r20's views 
    * - Crossings
      - not given
      - 1,193, with the qualified entry's endpoints named
+
+Own checks, power table and models
+==================================
+
+Every own check passed on the ECO's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r20
+   * - floorplan, pins, port boundary and scan
+     - pass
+   * - clock-gated flops, SLVT share
+     - 97.69%, 0.56%
+   * - unknowns after the resets, RTL and synthesized netlist
+     - 0 of 833 samples each
+   * - discarded products that toggle, RTL and routed netlist
+     - 0.00%, 0.00%
+   * - scan shift
+     - 12 chains of 899 to 900 flops
+   * - idle and quarter-load power against full load, SS and typical
+     - 10.80% and 32.60%, 5.62% and 29.30%
+
+The models' accuracy against the flat block (``make views-accuracy``) gives the margins of the integration notes.
+The ``clk`` insertion midpoint of the models now lies 25.0 ps (SS) and 27.4 ps (FF) above the flat block's mean
+(r17: within 5 and 8 ps)::
+
+   clock           model min  model max   midpoint  flat mean    diff  bare mean    diff
+   clk                 294.2      471.9      383.1      358.1   +25.0      357.5   +25.6
+   clk_reg              95.9      110.6      103.3      105.3    -2.0      105.1    -1.8
+
+``make signoff`` ended at 21:33:55 with exit status 2, from the sign-off verdict alone. From the start, the stop
+and the restart included, it took 5 h 8 min: flow 2 h 52 min, ECO 24 min, views 10 min, sign-off command 31 min,
+swapped-phase power and IR 10 min, own checks and the power table 51 min, models' accuracy 10 min, with the
+route repeat's detailed route beside it from the views on.
 
 IR drop at both bump phases
 ===========================
