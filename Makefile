@@ -426,12 +426,17 @@ views-accuracy: $(addprefix $(VIEWS)/dasyure_eq,.lef _ss.lib _ff.lib _ss.spef _f
 # ROUTE REPEAT
 # The detailed route does not repeat across machines, so the port boundary
 # must keep the views from following its small differences. This target
-# routes the global route of the build again at another thread count, in a
-# flow folder of its own, takes it through the ECO to views beside the first,
-# and gives the largest Liberty differences and the sign-off command's
-# rebuilt verdict of the committed views against the repeat's.
+# routes the global route of the build again with another seed of the
+# router's net order, in a flow folder of its own, takes it through the ECO to
+# views beside the first, and gives the largest Liberty differences and the
+# sign-off command's rebuilt verdict of the committed views against the
+# repeat's. Another thread count is not enough: in r20 the first pass at 6
+# threads ended with exactly the 8-thread count. The router takes the seed
+# only with OR_K set; on the platform's gcd design the seed alone left the
+# route as it was.
 REPEAT_BUILD ?= build/route_repeat
-REPEAT_CORES ?= 4
+REPEAT_CORES ?= 8
+REPEAT_SEED  ?= 7
 REPEAT_BASE  := $(REPEAT_BUILD)/flow/results/asap7/dasyure_eq/base
 
 .PHONY: route-repeat
@@ -442,7 +447,7 @@ route-repeat: $(STAMPS)/global_route.done
 	rm -rf $(REPEAT_BUILD)/flow/results/asap7/dasyure_eq/eco $(REPEAT_BUILD)/flow/checks
 	rm -f $(REPEAT_BUILD)/flow/stamps/{route,final,eco}.done $(REPEAT_BASE)/{5_2,5_3,5_route,6_}*
 	test -s $(REPEAT_BASE)/5_1_grt.odb
-	$(MAKE) --no-print-directory FLOW_BUILD=$(REPEAT_BUILD)/flow NUM_CORES=$(REPEAT_CORES) eco
+	$(MAKE) --no-print-directory FLOW_BUILD=$(REPEAT_BUILD)/flow NUM_CORES=$(REPEAT_CORES) OR_SEED=$(REPEAT_SEED) OR_K=1 eco
 	$(MAKE) --no-print-directory FLOW_BUILD=$(REPEAT_BUILD)/flow VIEWS=$(REPEAT_BUILD)/views \
 	  VIEWS_WORK=$(REPEAT_BUILD)/views_work views
 	$(PYTHON_EXE) scripts/views/liberty_difference.py $(VIEWS) $(REPEAT_BUILD)/views | tee $(REPEAT_BUILD)/liberty_difference.txt

@@ -194,10 +194,19 @@ r20's final database, drawn by ``scripts/flow/pictures.tcl`` with ``UNITS=1`` (l
 yellow, the rest of the engine cyan, the filter magenta, the intake red, burst control dark green, the register
 port, registers and reset synchronizers purple, the clock tree blue).
 
+The second route
+================
+
+``make route-repeat`` routed r20's global route again, first at 4 threads beside r20's sign-off run, where the
+kernel's memory limit stopped it 22 minutes into its detailed route, then at 6 threads. Its first pass ended with
+37,355 violations, exactly the 8-thread count, after 49 min 40 s at 33.7 GB. The router evidently does not
+follow the thread count, so that route would have repeated r20's and compared nothing, and it was stopped to free
+the machine for the release run. ``make route-repeat`` now routes with another seed of the router's net order
+(``OR_SEED`` 7 with ``OR_K`` 1). On the platform's gcd design that gave a first pass of 71 violations against 63
+without it, while ``OR_SEED`` alone changed nothing. The comparison of two routes that differ is therefore still
+open.
+
 What is not in this record yet
 ==============================
 
-- The release run on r20's build at the views commit.
-- The second route of r20's global route at 6 threads (``make route-repeat``), its views and their largest
-  Liberty difference against r20's. A first try at 4 threads beside r20's sign-off run was stopped by the
-  kernel's memory limit 22 minutes into its detailed route.
+- The second route with the router's seed, its views and their largest Liberty difference against r20's.

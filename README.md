@@ -90,8 +90,9 @@ estimates.
   failed on 39 SS and 19 FF Liberty entries, all at register port inputs whose hold buffers sat 15 to 17 um from
   their pins. Release 1.0.1 puts a fixed buffer at every port so that the views no longer follow such small route
   differences. Its two builds so far, r19 and r20 on two machines at 8 threads, routed alike pass for pass (37,355
-  violations after the first, 662,173 um at the end); that is all the repeatability claimed. The comparison of two
-  routes that differ (another thread count, `make route-repeat`) has not finished yet.
+  violations after the first, 662,173 um at the end); that is all the repeatability claimed. A route at 6 threads
+  ended its first pass with the 8-thread count, so the thread count does not make two routes differ. `make
+  route-repeat` now routes again with another seed of the router's net order; that comparison has not been run.
 - The ECO's clock round judges the port registers by their latest arrival over the corners, the slow one. In r20
   it measured 43.9 ps and left the branch alone, while sign-off measured 42.8 ps at SS but 54.4 ps at FF against
   the 58.8 ps limit. A rebuild whose routed SS figure passes 45 ps takes a delay buffer out and routes the whole
@@ -131,6 +132,7 @@ project's sign-off. Only
 | `make views` | the hand-off views in `build/views`: GDS, LEF, SS and FF Liberty with the outline area, scan netlist, SPEF, SDC, pin order, scan chain description and area by unit; `make power-table` and `make views-accuracy` add the power and IR table and the models' accuracy against the flat block |
 | `make checks` | the project's own checks on the final database (floorplan and pins, scan shift, reset unknowns, power ratios, gating and SLVT share, operand isolation); `make checks-bad-inputs` shows each failing on a bad input |
 | `make signoff` | everything from a clean checkout: the flow, the ECO, the views, `signoff run signoff/dasyure_eq.toml` in every mode at every corner (which also compares the committed views in `views/` with the new ones), `make checks`, the power table and the models' accuracy, all on the ECO's database. On 8 threads (r18, with other runs beside it from placement into the detailed route): 4 h 10 min in all; flow 2 h 31 min with a detailed route of 1 h 42 min and 35.8 GB, ECO 21 min, views 7 min, sign-off command 22 min, own checks 42 min, power table and accuracy 7 min. r17 took 3 h 47 min |
+| `make route-repeat` | the build's global route routed again with another router seed (`REPEAT_SEED`, 8 threads) in `build/route_repeat`, through the ECO to views, the largest Liberty difference against the build's views and sign-off's `[[rebuilt]]` verdict on the repeat; it needs the machine's memory to itself during its detailed route |
 | `make eco-crossings` | release 1.1's patched copy synthesized and floorplanned in `build/eco/flow`, and sign-off's crossings check on that netlist with the patched configuration (about 15 min) |
 | `signoff run signoff/dasyure_eq.toml --release --out build/signoff_release` | the release run on a finished build: every check and the release bars (20 min at `-j 8` in r18, at commit 4dc83f1) |
 
