@@ -89,7 +89,16 @@ still release 1.0's::
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF FAIL dasyure_eq (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults
 
-The LEF and the pin order equal release 1.0's. Commit 64ef3ea holds r20's views as release 1.0.1's.
+The LEF and the pin order equal release 1.0's. Commit 64ef3ea holds r20's views as release 1.0.1's. The release
+run on r20's build at commit f251f07 (``signoff run signoff/dasyure_eq.toml --release --out
+build/signoff_release -j 8``, 21:45 to 22:20, with CI's run beside it for the last 15 minutes) then passed::
+
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS dasyure_eq: 30 passed; not applicable: frozen, antenna, levels, faults
+
+This is a pass on r20's build, whose ``make signoff`` ran before the views were committed. One clean ``make
+signoff`` at a commit with these views has not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -210,3 +219,4 @@ What is not in this record yet
 ==============================
 
 - The second route with the router's seed, its views and their largest Liberty difference against r20's.
+- ``make signoff`` from a clean checkout of a commit with release 1.0.1's views.

@@ -12,14 +12,14 @@ Release 1.0.1's final database, run r20: P SRAMs in the north corners, window SR
 pins between them. Lanes green, gain and reduction yellow, the rest of the engine cyan, filter magenta, intake
 red, burst control dark green, register port and registers purple.
 
-**Release 1.0.1 at this commit: its views are committed (64ef3ea) and its sign-off is in progress.** Release
+**Release 1.0.1 at this commit: its views are committed (64ef3ea), and the release run on the build that made them gave `SIGNOFF PASS dasyure_eq: 30 passed; not applicable: frozen, antenna, levels, faults` (r20, at f251f07).** Release
 1.0.1 changes only the flow: a fixed buffer at every signal port, the register port's flops at their pins, and an
 ECO clock round that leaves the port registers' branch alone unless its furthest register is more than 45 ps from
 the mean, because one delay buffer taken out there routes the whole block again. r20, `make signoff` from a clean
 checkout of 268fb12 resumed at ce8d6f6 for the ECO, passed every sign-off item but `[[rebuilt]]`, which still
 compared release 1.0's views; its views are now the committed ones ([r20](runs/r20_release_1_0_1.rst)). Still
-open: `SIGNOFF PASS` from one clean `make signoff` at the views commit, and the comparison of two routes that
-differ. Release 1.0 below stays as it was signed off.
+open: `SIGNOFF PASS` from one clean `make signoff` at a commit with these views, and the comparison of two routes
+that differ. Release 1.0 below stays as it was signed off.
 
 **Release 1.1 (the carried-state guard) exists so far as a specification, a model and RTL, testbench and
 sign-off configuration patches under `eco/`, which CI checks on a patched copy (`make ci-eco-function`).** Its
@@ -97,8 +97,9 @@ estimates.
   it measured 43.9 ps and left the branch alone, while sign-off measured 42.8 ps at SS but 54.4 ps at FF against
   the 58.8 ps limit. A rebuild whose routed SS figure passes 45 ps takes a delay buffer out and routes the whole
   block again (about 2 h at 8 threads on a 2.6 GHz machine).
-- CI runs the flow through global placement beside the function checks. A local run of `.ci/run` at ce8d6f6 took
-  976 s on a 2.6 GHz machine beside r20's detailed route; on the 2.0 GHz machines of an earlier session the flow
+- CI runs the flow through global placement beside the function checks. Local runs of `.ci/run` on a 2.6 GHz
+  machine took 976 s at ce8d6f6 beside r20's detailed route and 1,274 s at 354a922 beside a release run, over
+  the 20-minute aim; on the 2.0 GHz machines of an earlier session the flow
   alone took about 30 minutes, so CI misses its 20-minute aim there.
 - VSS static drop is 1.10% at the integration notes' bump phase and VDD 1.19% at the swapped phase in release
   1.0.1 (r20); release 1.0 had 1.88% on VSS.
