@@ -11,13 +11,15 @@ Views
 =====
 
 ``make views`` writes the hand-off views from the ECO's final database into ``build/views/``. The views that a
-rebuild must repeat are also committed in ``views/``, and every whole sign-off run compares them with the ones
-it has just built. The committed views are those of release 1.0.1 (commit 64ef3ea), built in run r20 (run
-record "r20: release 1.0.1 from a clean checkout, and its views"). Their LEF and pin order equal release 1.0's,
-and their Liberty differs at the ports, which now see the port buffers. Release 1.0's views, built in run r17,
-stay at commit 48e9beb. A rebuild repeats the committed views only as far as it repeats the route. The port
-buffers keep small route differences away from the port entries, and how far that holds between two routes that
-differ is not measured yet.
+rebuild must repeat are also committed in ``views/``, and every whole sign-off run compares them with the ones it
+has just built. The committed views are those of release 1.0.1 (commit f4e9378; the views were committed in
+64ef3ea), built in run r20 (run record "r20: release 1.0.1 from a clean checkout, and its views") and rebuilt byte
+for byte by run r21, ``make signoff`` from a clean checkout of f4e9378, which signed the release off (run record
+"r21: release 1.0.1 signed off from a clean checkout of its views"). Their LEF and pin order equal release 1.0's,
+and their Liberty differs at the ports, which now see the port buffers. Release 1.0's views, built in run r17, stay
+at commit 48e9beb. A rebuild repeats the committed views only as far as it repeats the route: r19, r20 and r21
+routed alike on two machines. The port buffers keep small route differences away from the port entries, and how far
+that holds between two routes that differ is not measured yet.
 
 .. list-table::
    :header-rows: 1

@@ -232,6 +232,17 @@ taken with ideal clocks and is only a guide. Areas are standard cells without th
      - +12.4
      - 0
      - 0 router, deck pass
+   * - r21
+     - 7051194
+     - 8
+     - release 1.0.1 (f4e9378) from a clean checkout, signed off, views rebuilt byte for byte
+     - 122,504
+     - 15,722
+     - +18.5
+     - 0.0
+     - +12.4
+     - 0
+     - 0 router, deck pass
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run. It is written by
 ``signoff run signoff/dasyure_eq.toml --record`` (r17, the whole run inside ``make signoff``; r18's run recorded
@@ -265,3 +276,4 @@ Records
 - :doc:`r19_port_boundary`: r19, the release 1.0.1 flow with fixed port buffers, from a clean checkout of 4a8d311; recorded to the end of the detailed route.
 - :doc:`release_1_1_crossings`: release 1.1's trip counts moved behind the configuration gate, and the crossings check that fails on the earlier patch and passes on the mend.
 - :doc:`r20_release_1_0_1`: r20, release 1.0.1 from a clean checkout: the route repeats r19's on another machine, the ECO leaves it alone, every sign-off item but the old views passes, IR at both bump phases; its views become release 1.0.1's.
+- :doc:`r21_release_1_0_1_signed_off`: r21, ``make signoff`` from a clean checkout of f4e9378, the first commit with release 1.0.1's views: ``SIGNOFF PASS`` with ``[[rebuilt]]``, every own check passing, the views rebuilt byte for byte, and the release run on the same build; release 1.0.1 is f4e9378.

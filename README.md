@@ -12,14 +12,14 @@ Release 1.0.1's final database, run r20: P SRAMs in the north corners, window SR
 pins between them. Lanes green, gain and reduction yellow, the rest of the engine cyan, filter magenta, intake
 red, burst control dark green, register port and registers purple.
 
-**Release 1.0.1 at this commit: its views are committed (64ef3ea), and the release run on the build that made them gave `SIGNOFF PASS dasyure_eq: 30 passed; not applicable: frozen, antenna, levels, faults` (r20, at f251f07).** Release
+**Status of release 1.0.1: signed off. `make signoff` from a clean checkout of commit f4e9378 (run r21) gave `SIGNOFF PASS dasyure_eq: 30 passed; not applicable: frozen, antenna, levels, faults`, `[[rebuilt]]` included, and every own check passed on the same build; the release run on that build at the same commit also passed.** Release 1.0.1 is commit f4e9378; its views were built by r20 and committed in 64ef3ea, and r21 rebuilt them byte for byte ([r21](runs/r21_release_1_0_1_signed_off.rst), [r20](runs/r20_release_1_0_1.rst)). Release
 1.0.1 changes only the flow: a fixed buffer at every signal port, the register port's flops at their pins, and an
 ECO clock round that leaves the port registers' branch alone unless its furthest register is more than 45 ps from
-the mean, because one delay buffer taken out there routes the whole block again. r20, `make signoff` from a clean
-checkout of 268fb12 resumed at ce8d6f6 for the ECO, passed every sign-off item but `[[rebuilt]]`, which still
-compared release 1.0's views; its views are now the committed ones ([r20](runs/r20_release_1_0_1.rst)). Still
-open: `SIGNOFF PASS` from one clean `make signoff` at a commit with these views, and the comparison of two routes
-that differ. Release 1.0 below stays as it was signed off.
+the mean, because one delay buffer taken out there routes the whole block again. The reason is at the block's
+boundary: in release 1.0 the register port's inputs each drove a hold buffer that the repair placed 15 to 17 um
+from the pin, so a route that differed by a few microns moved the ports' Liberty entries beyond `[[rebuilt]]`'s
+tolerance. Still open: the comparison of two routes that differ (`make route-repeat`). Release 1.0 below stays as
+it was signed off.
 
 **Release 1.1 (the carried-state guard) exists so far as a specification, a model and RTL, testbench and
 sign-off configuration patches under `eco/`, which CI checks on a patched copy (`make ci-eco-function`).** Its
@@ -41,34 +41,34 @@ is frozen (commit 7051194, die 274.86 x 137.43 um, 37,774 um2 at 54% utilization
 
 ## Targets and results
 
-Figures come from the runs named, each with its commit in [runs/](runs/index.rst). r18 is `make signoff` from a
-clean checkout of 3b4a434 (RTL 7051194). Its databases from the detailed route on, its views and every figure of
-its sign-off run equal those of r17, the build of release 1.0.
+Figures come from the runs named, each with its commit in [runs/](runs/index.rst). r21 is `make signoff` from a
+clean checkout of f4e9378 (release 1.0.1, RTL 7051194); every figure of its sign-off report equals r20's, the build
+whose views release 1.0.1 commits. Release 1.0's figures (r18, commit 3b4a434) stay in its run record.
 
 | Target | Specification | Measured | Run (commit) | State |
 |---|---|---|---|---|
-| LLRs bit-exact with the model | every burst of every run | 12 of 12 bench runs pass, on RTL and on both netlists | r18 bench and gatesim (3b4a434) | met |
-| Update latency | at most U = 88 cycles (8 lanes) | 88 | r18 bench `workload` (3b4a434) | met |
-| Burst cycles | at most 142 U + 800 = 13,296 | 12,998 | r18 bench `workload` (3b4a434) | met |
-| Line and branch coverage | at least 90% | 99.2% lines, 97.9% branches | r18 (3b4a434), and CI | met |
-| Mutants | signoff's bars | 96.7% and 95.0% caught; 2 survivors cannot reach a port | r18 (3b4a434), [survivors](runs/mutant_survivors.rst) | met |
-| Compute clock | 850 MHz at SS 0.63 V 100 C with OCV | setup WNS +17.1 ps, TNS 0 (r12: +6.46 ps) | r18 (3b4a434) | met |
-| Hold | no violation at any corner | +10.7 ps at FF (r12: +0.18 ps) | r18 (3b4a434) | met |
-| Port skew | port registers within 5% of the period of the mean | 19.3 ps at SS, 22.7 ps at FF, against 58.8 (r12: 60.4 ps) | r18 (3b4a434) | met |
-| Clock pin slew | at most 60 ps at typical | 44.3 ps (r12: 60.87 ps) | r18 (3b4a434) | met |
-| Slew | Liberty limits | worst 0.253 ns at SS against 0.32, scan enable 0.208 ns (r12: 0.331 ns) | r18 (3b4a434) | met |
-| Placed cells | about 52,000 | 122,834 placed as sign-off counts them, 115,047 synthesized | r18 (3b4a434) | estimate missed, see r02 and [area by unit](runs/area_by_unit.rst) |
-| Outline | 2:1, long edge south, 54% utilization, die at most 37,800 um2 | 274.86 x 137.43 um, 37,774 um2, 54.05% | r18 (3b4a434) | met |
-| Pins | south edge, neighbor order | all 258 in order | r18 own checks (3b4a434) | met |
-| Scan | 12 balanced chains that shift | 899 to 900 flops each, all 12 shift | r18 own checks (3b4a434) | met |
-| SLVT share | at most 25% of cells | 0.72% | r18 own checks (3b4a434) | met |
-| Clock-gated flops | at least 90% | 97.69% | r18 own checks (3b4a434) | met |
-| Idle power | at most 15% of full load | 10.80% at SS, 5.47% typical (routed, SPEF) | r18 own checks (3b4a434) | met |
-| Quarter-load power | at most 40% of full load | 32.57% at SS, 29.18% typical (routed, SPEF) | r18 own checks (3b4a434) | met |
-| Operand isolation | under 2% of discarded products toggle | 0.00% on RTL and routed netlist | r18 own checks (3b4a434) | met |
-| Static IR drop | within 2% per rail | VDD 0.67%, VSS 1.88% at the integration notes' bumps (r12: 0.88%, 1.22%) | r18 (3b4a434) | met, VSS with 0.12 points to spare |
-| Routing, LVS, antennas | sign-off | 0 router violations, LVS pass, no antenna rules in the kit | r18 (3b4a434) | met |
-| DRC | no class beyond a stock block's | none on the 79 of 392 windows that the deck checks | r18 (3b4a434) | met |
+| LLRs bit-exact with the model | every burst of every run | 12 of 12 bench runs pass, on RTL and on both netlists | r21 bench and gatesim (f4e9378) | met |
+| Update latency | at most U = 88 cycles (8 lanes) | 88 | r21 bench `workload` (f4e9378) | met |
+| Burst cycles | at most 142 U + 800 = 13,296 | 12,998 | r21 bench `workload` (f4e9378) | met |
+| Line and branch coverage | at least 90% | 99.2% lines, 97.9% branches | r21 (f4e9378), and CI | met |
+| Mutants | signoff's bars | 96.7% and 95.0% caught; 2 survivors cannot reach a port | r21 (f4e9378), [survivors](runs/mutant_survivors.rst) | met |
+| Compute clock | 850 MHz at SS 0.63 V 100 C with OCV | setup WNS +18.5 ps, TNS 0 (release 1.0: +17.1 ps) | r21 (f4e9378) | met |
+| Hold | no violation at any corner | +12.4 ps at FF (release 1.0: +10.7 ps) | r21 (f4e9378) | met |
+| Port skew | port registers within 5% of the period of the mean | 42.8 ps at SS, 49.7 ps at TT, 54.4 ps at FF, against 58.8 (release 1.0: 19.3 and 22.7 ps) | r21 (f4e9378) | met, FF with 4.4 ps to spare |
+| Clock pin slew | at most 60 ps at typical | 51.4 ps (release 1.0: 44.3 ps) | r21 (f4e9378) | met |
+| Slew | Liberty limits | worst 0.266 ns at SS against 0.32 | r21 (f4e9378) | met |
+| Placed cells | about 52,000 | 122,504 placed as sign-off counts them, 115,047 synthesized | r21 (f4e9378) | estimate missed, see r02 and [area by unit](runs/area_by_unit.rst) |
+| Outline | 2:1, long edge south, 54% utilization, die at most 37,800 um2 | 274.86 x 137.43 um, 37,774 um2, 54.05% | r21 (f4e9378) | met |
+| Pins | south edge, neighbor order | all 258 in order | r21 own checks (f4e9378) | met |
+| Scan | 12 balanced chains that shift | 899 to 900 flops each, all 12 shift | r21 own checks (f4e9378) | met |
+| SLVT share | at most 25% of cells | 0.56% (release 1.0: 0.72%) | r21 own checks (f4e9378) | met |
+| Clock-gated flops | at least 90% | 97.69% | r21 own checks (f4e9378) | met |
+| Idle power | at most 15% of full load | 10.80% at SS, 5.62% typical (routed, SPEF) | r21 own checks (f4e9378) | met |
+| Quarter-load power | at most 40% of full load | 32.60% at SS, 29.30% typical (routed, SPEF) | r21 own checks (f4e9378) | met |
+| Operand isolation | under 2% of discarded products toggle | 0.00% on RTL and routed netlist | r21 own checks (f4e9378) | met |
+| Static IR drop | within 2% per rail | VDD 0.68%, VSS 1.10% at the integration notes' bumps; VDD 1.19%, VSS 0.85% with the phases swapped (release 1.0: VSS 1.88%) | r21 (f4e9378) | met |
+| Routing, LVS, antennas | sign-off | 0 router violations, LVS pass, no antenna rules in the kit | r21 (f4e9378) | met |
+| DRC | no class beyond a stock block's | none on the 79 of 392 windows that the deck checks | r21 (f4e9378) | met |
 
 Power and IR figures rest on typical-only SRAM models and the specification's SRAM power, so they are
 estimates.
@@ -77,10 +77,10 @@ estimates.
 
 | Criterion of the specification | Evidence | State |
 |---|---|---|
-| Sign-off passes on the flat block | r18: `make signoff` from a clean checkout of 3b4a434 gives `SIGNOFF PASS` with an empty pending list, `[[rebuilt]]` included; the release run on the same build at 4dc83f1 passes too | met |
-| Power ratios, gating share and isolation on the routed netlist with the bench's full-load and 25% activity | r18 own checks on the ECO's routed database with its extracted SPEF and the bench's workload, quarter and idle activity: 10.80% and 32.57% at SS, 97.69% gated, 0.00% isolation toggles | met |
-| LLRs bit-exact on every burst, burst cycles within the bound | r18 bench and gate-level runs, 12,998 cycles against 13,296 | met |
-| Placed pins in the written order | r18 own checks: all 258 pins on the south edge in the order of `flow/pin_order.txt`; CI checks the placed design on every landing | met |
+| Sign-off passes on the flat block | r21: `make signoff` from a clean checkout of f4e9378 gives `SIGNOFF PASS` with an empty pending list, `[[rebuilt]]` included; the release run on the same build at the same commit passes too | met |
+| Power ratios, gating share and isolation on the routed netlist with the bench's full-load and 25% activity | r21 own checks on the ECO's routed database with its extracted SPEF and the bench's workload, quarter and idle activity: 10.80% and 32.60% at SS, 97.69% gated, 0.00% isolation toggles | met |
+| LLRs bit-exact on every burst, burst cycles within the bound | r21 bench and gate-level runs, 12,998 cycles against 13,296 | met |
+| Placed pins in the written order | r21 own checks: all 258 pins on the south edge in the order of `flow/pin_order.txt`; CI checks the placed design on every landing | met |
 
 ## Open points
 
@@ -89,8 +89,9 @@ estimates.
   route differed from the first pass on (37,847 violations after it against r18's 37,858), and `[[rebuilt]]`
   failed on 39 SS and 19 FF Liberty entries, all at register port inputs whose hold buffers sat 15 to 17 um from
   their pins. Release 1.0.1 puts a fixed buffer at every port so that the views no longer follow such small route
-  differences. Its two builds so far, r19 and r20 on two machines at 8 threads, routed alike pass for pass (37,355
-  violations after the first, 662,173 um at the end); that is all the repeatability claimed. A route at 6 threads
+  differences. Its three builds so far, r19, r20 and r21 on two machines at 8 threads, routed alike pass for pass (37,355
+  violations after the first, 662,173 um at the end), and r21 rebuilt r20's views byte for byte; that is all the
+  repeatability claimed. A route at 6 threads
   ended its first pass with the 8-thread count, so the thread count does not make two routes differ. `make
   route-repeat` now routes again with another seed of the router's net order; that comparison has not been run.
 - The ECO's clock round judges the port registers by their latest arrival over the corners, the slow one. In r20
@@ -132,10 +133,10 @@ project's sign-off. Only
 | `make eco` | the ECO stage on the routed database, in a flow variant of its own: clock arrivals (only past 45 ps of port skew) and clock pin slew first, then slew, setup and hold with 3 ps margins on extracted parasitics of every corner. A round that changes nothing hands on its input; one that changes something routes the whole block again (about 1.5 h), since the router with every old wire kept outgrew the machine's memory (r14) |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, SS and FF Liberty with the outline area, scan netlist, SPEF, SDC, pin order, scan chain description and area by unit; `make power-table` and `make views-accuracy` add the power and IR table and the models' accuracy against the flat block |
 | `make checks` | the project's own checks on the final database (floorplan and pins, scan shift, reset unknowns, power ratios, gating and SLVT share, operand isolation); `make checks-bad-inputs` shows each failing on a bad input |
-| `make signoff` | everything from a clean checkout: the flow, the ECO, the views, `signoff run signoff/dasyure_eq.toml` in every mode at every corner (which also compares the committed views in `views/` with the new ones), `make checks`, the power table and the models' accuracy, all on the ECO's database. On 8 threads (r18, with other runs beside it from placement into the detailed route): 4 h 10 min in all; flow 2 h 31 min with a detailed route of 1 h 42 min and 35.8 GB, ECO 21 min, views 7 min, sign-off command 22 min, own checks 42 min, power table and accuracy 7 min. r17 took 3 h 47 min |
+| `make signoff` | everything from a clean checkout: the flow, the ECO, the views, `signoff run signoff/dasyure_eq.toml` in every mode at every corner (which also compares the committed views in `views/` with the new ones), `make checks`, the power table and the models' accuracy, all on the ECO's database. On 8 threads (r21, alone until its sign-off command ended): 5 h 14 min in all; flow 3 h 9 min with a detailed route of 2 h 11 min and 37.5 GB, ECO 21 min, views 7 min, sign-off command 35 min, swapped-phase power and IR, own checks, power table and accuracy 1 h 2 min. r18 (release 1.0) took 4 h 10 min with a detailed route of 1 h 42 min |
 | `make route-repeat` | the build's global route routed again with another router seed (`REPEAT_SEED`, 8 threads) in `build/route_repeat`, through the ECO to views, the largest Liberty difference against the build's views and sign-off's `[[rebuilt]]` verdict on the repeat; it needs the machine's memory to itself during its detailed route |
 | `make eco-crossings` | release 1.1's patched copy synthesized and floorplanned in `build/eco/flow`, and sign-off's crossings check on that netlist with the patched configuration (about 15 min) |
-| `signoff run signoff/dasyure_eq.toml --release --out build/signoff_release` | the release run on a finished build: every check and the release bars (20 min at `-j 8` in r18, at commit 4dc83f1) |
+| `signoff run signoff/dasyure_eq.toml --release --out build/signoff_release` | the release run on a finished build: every check and the release bars (43 min at `-j 6` beside the end of `make signoff` in r21, at commit f4e9378) |
 
 `.ci/run` installs what is missing and runs `make ci`.
 

@@ -10,4 +10,4 @@ sign-off run compares each with the one it has just built (`[[rebuilt]]` in the 
 | `dasyure_eq_ss.lib`, `dasyure_eq_ff.lib` | `flow/views/timing.tcl` (OpenROAD `write_timing_model`, one corner a session, outline area) |
 | `dasyure_eq_scan.txt` | `scripts/views/scan_description.tcl` |
 
-These are the views of release 1.0.1, built by r20 (a clean checkout of commit 268fb12 through the flow's final database, resumed at commit ce8d6f6 for the ECO, whose only flow change is the threshold of the clock round). The LEF and pin order equal release 1.0's. The GDS, SPEF, netlists and databases are not committed. Release 1.0's views are those of commit 48e9beb.
+These are the views of release 1.0.1 (commit f4e9378, signed off by r21, a clean checkout of that commit whose `make signoff` rebuilt these files byte for byte), built by r20 (a clean checkout of commit 268fb12 through the flow's final database, resumed at commit ce8d6f6 for the ECO, whose only flow change is the threshold of the clock round). The LEF and pin order equal release 1.0's. The GDS, SPEF, netlists and databases are not committed. Release 1.0's views are those of commit 48e9beb.
