@@ -424,13 +424,15 @@ views-accuracy: $(addprefix $(VIEWS)/dasyure_eq,.lef _ss.lib _ff.lib _ss.spef _f
 .NOTPARALLEL: views-accuracy
 
 # ROUTE REPEAT
-# The detailed route does not repeat across machines, so the port boundary
-# must keep the views from following its small differences. This target
+# The detailed route does not repeat across machines, and the views follow
+# its differences (r22: the clock tree's insertion moved by up to 10.5 ps).
+# This target measures how far. It
 # routes the global route of the build again with another seed of the
 # router's net order, in a flow folder of its own, takes it through the ECO to
 # views beside the first, and gives the largest Liberty differences and the
 # sign-off command's rebuilt verdict of the committed views against the
-# repeat's. Another thread count is not enough: in r20 the first pass at 6
+# repeat's, by port and entry kind, and the nets' capacitance differences of
+# the SS parasitics. Another thread count is not enough: in r20 the first pass at 6
 # threads ended with exactly the 8-thread count. The router takes the seed
 # only with OR_K set; on the platform's gcd design the seed alone left the
 # route as it was.
@@ -450,7 +452,10 @@ route-repeat: $(STAMPS)/global_route.done
 	$(MAKE) --no-print-directory FLOW_BUILD=$(REPEAT_BUILD)/flow NUM_CORES=$(REPEAT_CORES) OR_SEED=$(REPEAT_SEED) OR_K=1 eco
 	$(MAKE) --no-print-directory FLOW_BUILD=$(REPEAT_BUILD)/flow VIEWS=$(REPEAT_BUILD)/views \
 	  VIEWS_WORK=$(REPEAT_BUILD)/views_work views
-	$(PYTHON_EXE) scripts/views/liberty_difference.py $(VIEWS) $(REPEAT_BUILD)/views | tee $(REPEAT_BUILD)/liberty_difference.txt
+	$(PYTHON_EXE) scripts/views/liberty_difference.py $(VIEWS) $(REPEAT_BUILD)/views --by-port 16 \
+	  | tee $(REPEAT_BUILD)/liberty_difference.txt
+	$(PYTHON_EXE) scripts/repeat/spef_difference.py $(VIEWS)/dasyure_eq_ss.spef $(REPEAT_BUILD)/views/dasyure_eq_ss.spef \
+	  | tee $(REPEAT_BUILD)/spef_difference.txt
 	signoff run signoff/dasyure_eq.toml --only rebuilt -D flow=$(REPEAT_BUILD)/flow -D views=$(REPEAT_BUILD)/views \
 	  --out $(REPEAT_BUILD)/signoff
 

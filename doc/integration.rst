@@ -18,8 +18,16 @@ for byte by run r21, ``make signoff`` from a clean checkout of f4e9378, which si
 "r21: release 1.0.1 signed off from a clean checkout of its views"). Their LEF and pin order equal release 1.0's,
 and their Liberty differs at the ports, which now see the port buffers. Release 1.0's views, built in run r17, stay
 at commit 48e9beb. A rebuild repeats the committed views only as far as it repeats the route: r19, r20 and r21
-routed alike on two machines. The port buffers keep small route differences away from the port entries, and how far
-that holds between two routes that differ is not measured yet.
+routed alike on two machines. The port buffers took release 1.0's route-dependent hold buffers away from the pins,
+but they do not make the views independent of the route: run r22 routed r21's global route a second time with the
+router's net order seeded (run record "r22: two routes of release 1.0.1's global route compared"), and the Liberty
+views written from that route differ from the committed ones far beyond the sign-off rebuild tolerance of 1% or
+0.5 ps. The ``clk`` insertion moved by up to 10.5 ps at SS and 10.3 ps at FF, and the entries measured against
+``clk`` with it (the sample inputs' constraints by up to 6.1 ps); the register port's entries moved by up to 2.0
+ps, and an output pin's capacitance by up to 0.033 fF of 0.12 fF. On that route the ECO's clock round also took
+a delay buffer out of the port registers' branch (48.0 ps from the mean against its 45 ps threshold; r21: 43.9
+ps). A top level that receives views from a build whose route differs must take them as a new timing model, not
+as a repeat of release 1.0.1's.
 
 .. list-table::
    :header-rows: 1

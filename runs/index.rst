@@ -243,6 +243,17 @@ taken with ideal clocks and is only a guide. Areas are standard cells without th
      - +12.4
      - 0
      - 0 router, deck pass
+   * - r22
+     - 7051194
+     - 8
+     - r21's global route routed again with a router seed; views against release 1.0.1's: beyond tolerance
+     - 122,504
+     - 15,722
+     - +17.7 (before the ECO)
+     - 0.0
+     - +10.2 (before the ECO)
+     - 0
+     - 0 router
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run. It is written by
 ``signoff run signoff/dasyure_eq.toml --record`` (r17, the whole run inside ``make signoff``; r18's run recorded
@@ -277,3 +288,4 @@ Records
 - :doc:`release_1_1_crossings`: release 1.1's trip counts moved behind the configuration gate, and the crossings check that fails on the earlier patch and passes on the mend.
 - :doc:`r20_release_1_0_1`: r20, release 1.0.1 from a clean checkout: the route repeats r19's on another machine, the ECO leaves it alone, every sign-off item but the old views passes, IR at both bump phases; its views become release 1.0.1's.
 - :doc:`r21_release_1_0_1_signed_off`: r21, ``make signoff`` from a clean checkout of f4e9378, the first commit with release 1.0.1's views: ``SIGNOFF PASS`` with ``[[rebuilt]]``, every own check passing, the views rebuilt byte for byte, and the release run on the same build; release 1.0.1 is f4e9378.
+- :doc:`r22_route_repeat`: r22, ``make route-repeat`` on r21's build: a second route of the same global route with a router seed; its views differ from release 1.0.1's up to 27 times ``[[rebuilt]]``'s allowance (the clock tree's insertion by up to 10.5 ps), and its ECO takes the other branch of the clock round.

@@ -67,7 +67,7 @@ def entries(path):
 # COMPARISON
 # An entry's allowance is 1% of the first file's figure, and for a time in ps
 # at least 0.5 ps, as the rebuilt check of the sign-off command states it.
-def compare(first_path, second_path):
+def compare(first_path, second_path, by_port=0):
     first = entries(first_path)
     second = entries(second_path)
     if set(first) != set(second):
@@ -78,6 +78,7 @@ def compare(first_path, second_path):
     differing = 0
     worst = (0.0, None, None, None)
     worst_time = (0.0, None)
+    ports = {}
     for key in sorted(first):
         left = numbers(first[key])
         right = numbers(second[key])
@@ -104,6 +105,11 @@ def compare(first_path, second_path):
             share = difference / allowance if allowance else float("inf")
             if share > worst[0]:
                 worst = (share, f"{key}[{position}]", a, b)
+            group = port_group(key, is_time)
+            largest, over, count, example = ports.get(group, (0.0, 0, 0, None))
+            if share > largest:
+                largest, example = share, (a, b)
+            ports[group] = (largest, over + (share > 1), count + 1, example)
     print(f"{first_path} against {second_path}: {compared} figures compared, {differing} differ")
     if worst[1] is None:
         print("  every figure is equal")
@@ -111,18 +117,38 @@ def compare(first_path, second_path):
         print(f"  largest share of the allowance: {worst[0]:.3f} at {worst[1]} ({worst[2]} against {worst[3]})")
     if worst_time[1] is not None:
         print(f"  largest time difference: {worst_time[0]:.4f} ps at {worst_time[1]}")
+    if by_port:
+        print(f"  by port and entry kind, the {by_port} largest shares (figures beyond the allowance of those that differ):")
+        ranked = sorted(ports.items(), key=lambda item: -item[1][0])[:by_port]
+        for (port, kind), (largest, over, count, example) in ranked:
+            print(f"  {largest:8.3f}  {over:4d} of {count:4d}  {port:16s} {kind:34s} ({example[0]} against {example[1]})")
     return worst[0]
+
+
+# PORT GROUPS
+# A figure is counted under its pin, with the bit index of a bus taken away, and
+# under the kind of entry: a capacitance, or a timing table by its group.
+def port_group(key, is_time):
+    parts = key.split("/")
+    pins = [part for part in parts if part.startswith("pin(")]
+    port = re.sub(r"\[\d+\]", "[]", pins[-1][4:-1]) if pins else "-"
+    if is_time:
+        return port, parts[-2].split("(")[0] + "/" + parts[-1]
+    return port, parts[-1]
 
 
 parser = argparse.ArgumentParser(description="Largest difference between two sets of Liberty views")
 parser.add_argument("first")
 parser.add_argument("second")
 parser.add_argument("--corners", default="ss,ff")
+parser.add_argument("--by-port", type=int, default=0, metavar="N",
+                    help="also list the N largest shares by port and entry kind")
 arguments = parser.parse_args()
 
 status = 0
 for corner in arguments.corners.split(","):
-    share = compare(f"{arguments.first}/dasyure_eq_{corner}.lib", f"{arguments.second}/dasyure_eq_{corner}.lib")
+    share = compare(f"{arguments.first}/dasyure_eq_{corner}.lib", f"{arguments.second}/dasyure_eq_{corner}.lib",
+                    arguments.by_port)
     if share is None:
         status = 1
 sys.exit(status)

@@ -18,8 +18,11 @@ ECO clock round that leaves the port registers' branch alone unless its furthest
 the mean, because one delay buffer taken out there routes the whole block again. The reason is at the block's
 boundary: in release 1.0 the register port's inputs each drove a hold buffer that the repair placed 15 to 17 um
 from the pin, so a route that differed by a few microns moved the ports' Liberty entries beyond `[[rebuilt]]`'s
-tolerance. Still open: the comparison of two routes that differ (`make route-repeat`). Release 1.0 below stays as
-it was signed off.
+tolerance. The comparison of two routes that differ (`make route-repeat`, run r22) shows that the boundary does not
+make the views independent of the route: a second route of r21's global route moved the `clk` insertion by up to
+10.5 ps and other port entries with it, far beyond `[[rebuilt]]`'s tolerance, and its ECO took the other branch
+([r22](runs/r22_route_repeat.rst)); a rebuild passes `[[rebuilt]]` only where its route repeats. Release 1.0 below
+stays as it was signed off.
 
 **Release 1.1 (the carried-state guard) exists so far as a specification, a model and RTL, testbench and
 sign-off configuration patches under `eco/`, which CI checks on a patched copy (`make ci-eco-function`).** Its
@@ -92,8 +95,22 @@ estimates.
   differences. Its three builds so far, r19, r20 and r21 on two machines at 8 threads, routed alike pass for pass (37,355
   violations after the first, 662,173 um at the end), and r21 rebuilt r20's views byte for byte; that is all the
   repeatability claimed. A route at 6 threads
-  ended its first pass with the 8-thread count, so the thread count does not make two routes differ. `make
-  route-repeat` now routes again with another seed of the router's net order; that comparison has not been run.
+  ended its first pass with the 8-thread count, so the thread count does not make two routes differ.
+- **Miss: the views follow the detailed route.** r22 (`make route-repeat`: r21's global route routed again with
+  the router's net order seeded, 8 threads) ended with no violation at 662,895 um (r21: 662,173 um), and the views
+  written from it differ from the committed ones beyond `[[rebuilt]]`'s 1% or 0.5 ps, up to 27 times the
+  allowance: the `clk` insertion by up to 10.5 ps at SS (2.1%) and 10.3 ps at FF, the sample inputs' constraints
+  by up to 6.1 ps, the register port's by up to 2.0 ps, the output pins' capacitance by up to 0.033 of 0.12 fF.
+  Four in five clock nets differ in capacitance by more than 1% between the routes. The aim of a tenth of the
+  tolerance is not met and cannot be by the port boundary alone; `[[rebuilt]]` on a rebuild holds only where the
+  route repeats. Whether the route's non-repeat across machines comes from the machine or from the run's
+  surroundings (checkout path, environment) is not known; a first pass from another checkout path was not run.
+- **Miss: the ECO's clock-round choice falls either way.** On r22's route the port registers' furthest clock
+  arrival read 48.0 ps from the mean (r21: 43.9 ps) against the 45 ps threshold, so the ECO took a delay buffer
+  out (a step of 13.6 ps) and routed the whole block again. The choice must move before the route, onto the clock
+  tree's database, with the branch short enough to stay well inside the limit at every corner; that flow change
+  makes a new release and is not made. The ECO's second route of r22 had not ended when its record was written,
+  so the verdict of `make route-repeat` as a whole is not in it.
 - The ECO's clock round judges the port registers by their latest arrival over the corners, the slow one. In r20
   it measured 43.9 ps and left the branch alone, while sign-off measured 42.8 ps at SS but 54.4 ps at FF against
   the 58.8 ps limit. A rebuild whose routed SS figure passes 45 ps takes a delay buffer out and routes the whole
