@@ -94,7 +94,10 @@ difference divided by the 1% or 0.5 ps allowance, so 1 is the tolerance and 0.1 
       3.251     2 of    2  clk              cell_fall/values            (317.26776 against 327.58368)
 
 The full output is in ``build/route_repeat/liberty_difference_noeco.txt`` of the run; the script's
-``--by-port`` listing was added for this record.
+``--by-port`` listing was added for this record. Given the committed views twice it reports every figure equal;
+given an SS view cut off after 5,000 bytes it names 2,813 entries that stand in one file only and exits with 1.
+``scripts/repeat/spef_difference.py``, also added for this record, exits with 1 on a parasitics file cut off
+after 2,000 bytes ("no nets read").
 
 What differs, and why
 =====================

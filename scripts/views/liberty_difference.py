@@ -117,7 +117,7 @@ def compare(first_path, second_path, by_port=0):
         print(f"  largest share of the allowance: {worst[0]:.3f} at {worst[1]} ({worst[2]} against {worst[3]})")
     if worst_time[1] is not None:
         print(f"  largest time difference: {worst_time[0]:.4f} ps at {worst_time[1]}")
-    if by_port:
+    if by_port and ports:
         print(f"  by port and entry kind, the {by_port} largest shares (figures beyond the allowance of those that differ):")
         ranked = sorted(ports.items(), key=lambda item: -item[1][0])[:by_port]
         for (port, kind), (largest, over, count, example) in ranked:
