@@ -131,10 +131,33 @@ The whole repeat
 ================
 
 The ECO's second route (the whole block routed again after the delay buffer came out, 8 threads, no seed)
-started at 09:54 and was still running when this record was written; its first pass ended with 37,119
-violations. Its views and ``[[rebuilt]]`` verdict are not in this record. Since they carry the 13.6 ps step at
-the port registers on top of the differences above, they cannot come nearer to the committed views than the
-comparison above.
+started at 09:54 beside the views above, reached 42.5 GB in its progress lines, and ended with no violation::
+
+   Number of violations = 37119, 4744, 3690, 141, 10, 5, 5, 0
+   Total wire length = 662190 um
+
+The ECO's timing rounds then changed nothing, and its report gave setup +10.2 ps and hold +6.4 ps (r21: +18.5 and
++12.4), both at TNS 0. ``make route-repeat`` wrote the views and ended at 12:25:52 with exit status 2, as its
+comparison failed (the Liberty comparison ran before the ``--by-port`` listing was committed, so it gives the
+largest differences only)::
+
+   SS: 8920 figures compared, 4286 differ
+     largest share of the allowance: 26.262 at smp_data[8]/fall_constraint (-63.80198 against -47.04613)
+     largest time difference: 20.8730 ps at clk/timing()#1/cell_fall (508.96899 against 488.09601)
+   FF: 8920 figures compared, 4229 differ
+     largest share of the allowance: 26.431 at llr_ready/fall_constraint (40.83681 against 54.05243)
+     largest time difference: 13.2156 ps at llr_ready/fall_constraint (40.83681 against 54.05243)
+   FAIL  rebuilt      2 of 5 items passed, 0 s
+           fail views/dasyure_eq_ss.lib: 525 entries differ ... dasyure_eq/clk/timing/cell_fall/values (508.96899 against 488.09601) and 520 more
+           fail views/dasyure_eq_ff.lib: 515 entries differ ... dasyure_eq/llr_ready/timing/rise_constraint/values (151.08327 against 140.05196) and 510 more
+           fail views/dasyure_eq_scan.txt: differs from build/route_repeat/views/dasyure_eq_scan.txt
+   SIGNOFF FAIL dasyure_eq (not signed off): 0 passed; failed: rebuilt; ...
+
+With the delay buffer out, the ``clk`` insertion fell by 20.9 ps at SS, and the sample and LLR handshake
+constraints moved by up to 16.8 ps. The scan description was not compared beyond the verdict; on the views
+before the ECO it differed only in the line that names its database, and the one written here names
+``build/route_repeat/flow``'s database too. The whole run took 5 h 4 min, two detailed routes of the block
+included.
 
 What follows from it
 ====================
@@ -155,8 +178,10 @@ What follows from it
 Not run or not read
 ===================
 
-- The ECO's second route, its views and the ``[[rebuilt]]`` verdict of ``make route-repeat`` as a whole (above).
+- The per-port listing of the whole repeat's views, and its parasitics comparison (the Makefile's recipe gained
+  both after the run had started).
 - No layout picture of the second route was drawn: the machine's memory was taken by the ECO's route, and at
   the picture's scale it would show r21's placement, which the second route shares (``runs/img/r20_units_final.png``).
+- The whole repeat's own checks and full sign-off run (only ``[[rebuilt]]`` was run on it).
 - Only the Liberty views, the LEF, the pin order and the scan description were written from the second route;
   its Verilog, SDC, GDS, area table and SPEF comparison (beyond the capacitance counts above) were not.

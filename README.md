@@ -109,8 +109,9 @@ estimates.
   arrival read 48.0 ps from the mean (r21: 43.9 ps) against the 45 ps threshold, so the ECO took a delay buffer
   out (a step of 13.6 ps) and routed the whole block again. The choice must move before the route, onto the clock
   tree's database, with the branch short enough to stay well inside the limit at every corner; that flow change
-  makes a new release and is not made. The ECO's second route of r22 had not ended when its record was written,
-  so the verdict of `make route-repeat` as a whole is not in it.
+  makes a new release and is not made. After that second route (no violation, setup +10.2 ps, hold +6.4 ps),
+  `make route-repeat` ended with `[[rebuilt]]` failing on 525 SS and 515 FF entries, the `clk` insertion 20.9 ps
+  lower at SS.
 - The ECO's clock round judges the port registers by their latest arrival over the corners, the slow one. In r20
   it measured 43.9 ps and left the branch alone, while sign-off measured 42.8 ps at SS but 54.4 ps at FF against
   the 58.8 ps limit. A rebuild whose routed SS figure passes 45 ps takes a delay buffer out and routes the whole
